@@ -1,0 +1,173 @@
+.. ============================================================
+.. design_review.rst  Terek-PRACH design review findings
+.. ============================================================
+
+=========================
+Terek-PRACH Design Review
+=========================
+
+Before design work the plan was reviewed against the requirements by
+working concrete cases through it and recomputing its budgets. Only faults
+shown by a failing case were kept. The first review gave R1 to R12, and a
+second review of the plan gave R13 to R17. A blocking fault stops the block
+from working or signing off, a serious one misses a requirement in some
+case, and a minor one is a wrong figure or rule that fails nothing alone.
+
+The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - ``rst_n`` is held low for 16 cycles with nothing queued. The
+       gate-enable registers reset to 0, so the detector gate stays shut,
+       the report FIFO gets no edge and ``rpt_valid`` keeps its power-up
+       value.
+     - blocking
+     - Gate-enable registers reset to 1, so all root gates are open during
+       reset. ``rst_n`` lasts at least 16 ``clk`` cycles.
+     - four-state simulation after reset, gate-level runs from random
+       starts, resets run
+   * - R2
+     - A record shown with ``rpt_ready`` high transfers at edge t, but a
+       registered ready is seen at t + 1 and the record is sent twice.
+       ``ahb_hreadyout`` cannot answer an IDLE or a read in its first
+       data-phase cycle.
+     - blocking
+     - ``rpt_ready`` drives the output register's load enable and the FIFO
+       pop directly. ``ahb_hsel``, ``ahb_htrans`` and ``ahb_hready`` drive
+       the ``ahb_hreadyout`` flip-flop directly. Outputs still come from
+       flip-flops.
+     - backpressure run, registers run (back-to-back, IDLE and zero-wait
+       transfers)
+   * - R3
+     - A profile word holding 5 is rewritten with 8 and reads 13, because
+       the kit's 256x64 model ORs each write into the old word.
+     - blocking
+     - Own models of all three shapes, named in the sign-off
+       configuration. Wrappers assert read-after-write and the one-cycle
+       read latency.
+     - wrapper unit tests in ``tests/unit/``, workload run reusing each
+       buffer at least twice
+   * - R4
+     - One short root with the IFFT free, and a second occasion whose last
+       bin follows 139 cycles later. The 128 profile reads share the
+       short-profile port with the second root's first pass, and the first
+       occasion's last report leaves at about cycle 1,580.
+     - serious
+     - The short detector keeps window maxima in registers during the
+       fourth pass and never reads the macro. Derived latency 1,386 cycles.
+     - latency run, alone (prints the figure) and with a following occasion
+       (asserts the bound)
+   * - R5
+     - Short root 138 is its own inverse. A search started at the
+       occasion's commit adds 138 cycles, giving 1,592.
+     - serious
+     - The inverse is found when the list entry is written and is stored
+       beside the root.
+     - latency run with root 138, lists run
+   * - R6
+     - A long root followed by a short root. The head's pipeline registers
+       were left out of its latency, so the long frame's last samples and
+       the short frame's first meet at the tail input.
+     - minor
+     - H is 768 plus the head's registers, stated in the specification. An
+       assertion allows one tail source per cycle.
+     - mixed run, both orders
+   * - R7
+     - A write sampled one edge after ``ahb_hresetn`` rises completes OKAY
+       while a synchronized reset still holds the front end, and nothing is
+       written.
+     - serious
+     - AHB-Lite releases the reset on an ``hclk`` edge, so the front end
+       uses ``ahb_hresetn`` directly as a synchronous reset, timed as an
+       ``hclk`` input.
+     - resets run, write in the first cycle after the AHB reset, read back
+   * - R8
+     - ``rst_n`` is low for 3 ``clk`` cycles. The ``hclk`` status register
+       samples every 4 ns and misses it about a third of the time, so the
+       configuration is cleared unseen.
+     - minor
+     - Sticky CORE_RESET_SEEN in the ``hclk`` domain, cleared by software,
+       and a minimum ``rst_n`` width of 16 cycles.
+     - resets run, minimum-width core reset, then a STATUS read
+   * - R9
+     - About 53,000 of 58,500 cells go into the 48 um middle band with
+       8,865 um2 free, 79% density before the clock tree and repair add 8
+       to 24%, while the macro channels take almost nothing.
+     - serious
+     - Logic is placed beside the macros it serves, in the pin channels.
+       No region exceeds 60% density at placement.
+     - first placement run, floorplan check of density by region
+   * - R10
+     - The north row's nine 256x64 macros (150.5 um) and five 14 um
+       channels need 220.5 um, more than the 212 um core.
+     - blocking
+     - The kit's tap script places a tap at both ends of every row, so the
+       channels are sized from pin escape (8 um) and hold cells. Row widths
+       are checked against the outline at RTL freeze.
+     - first floorplan run, CI floorplan check
+   * - R11
+     - 100,000 cells was called the limit. It is the locked planned size,
+       and the synthesized netlist may hold 1.5 times that.
+     - minor
+     - Wording corrected. Cells are counted at the first synthesis with the
+       final settings.
+     - first synthesis count in ``runs/``
+   * - R12
+     - The flow holds ``scan_en`` at 1. An integrated clock gate whose test
+       enable is held at 1 passes no edge in OpenSTA, so no hold is
+       repaired on shift paths across gated branches, and sign-off fails
+       them at the fast corner.
+     - serious
+     - The flow's constraints leave ``scan_en`` free.
+     - shift-mode sign-off, hold at the fast corner
+   * - R13
+     - ``rpt_ready`` is low while two short roots run back to back. The
+       second root's fourth pass overwrites the window registers of the
+       first before they are tested, and its detections are lost.
+     - serious
+     - Two window-register sets, each with its own profile sum. A short
+       root is granted only with a free set. A full FIFO pauses only the
+       window tests and the long scan.
+     - backpressure run with ``rpt_ready`` held low, short peak detector
+       unit test
+   * - R14
+     - Shift-mode sign-off holds ``scan_en`` at 1 by case analysis, so the
+       flip-flops behind the root gates are unclocked and their shift
+       paths go untimed.
+     - serious
+     - ``scan_en`` is left free in the shift mode too. The case value 0
+       is set only in func.
+     - shift-mode sign-off, setup and hold at the slow and fast corners,
+       scan shift simulation
+   * - R15
+     - A root is rewritten while its format runs, and an occasion granted
+       during the inverse search uses the new root with the old inverse.
+     - serious
+     - List writes are allowed only while the format is disabled and idle,
+       and end in ERROR otherwise. The write completes only after its
+       search.
+     - lists run, errors run
+   * - R16
+     - A core reset clears the configuration, then an AHB reset clears
+       CORE_RESET_SEEN before software reads STATUS. The detector stays
+       silent with nothing to show why.
+     - minor
+     - CONFIGURED in CTRL, in the core domain, set by software and cleared
+       only by a core reset.
+     - resets run, core reset then AHB reset, CTRL read
+   * - R17
+     - Every occasion was to end with an end record, but a dropped
+       occasion had neither a record nor a number, so the records after a
+       count error could not be predicted.
+     - minor
+     - Every received occasion is numbered, and a dropped one sends an end
+       record of the dropped type.
+     - errors run

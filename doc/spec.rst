@@ -1,0 +1,904 @@
+.. ============================================================
+.. spec.rst  Terek-PRACH specification
+.. ============================================================
+
+=========================
+Terek-PRACH Specification
+=========================
+
+
+1 Design
+========
+
+Terek-PRACH detects random access preambles in the frequency-domain bins of
+two front-end FFTs, for four antennas. The integrated access-backhaul node
+chip carries three instances, one per sector carrier. Long preambles (length
+839) come from backhaul child nodes, whose distance calls for large cyclic
+shifts. Short preambles (length 139) come from access users. The two formats
+are detected concurrently.
+
+Each occasion arrives on the ingest port of its format, one bin of four
+antennas per beat, and is written to a bin buffer. For each root in the
+format's root list, a root generator computes the conjugate Zadoff-Chu
+reference and a correlator multiplies the bins by it, one antenna at a time,
+and pads the frame with zeros to the IFFT length. A shared pipelined IFFT
+turns each frame into a correlation. An accumulator sums the power of the
+four antennas into a power-delay profile. A peak detector tests each
+cyclic-shift window of the finished profile against a threshold scaled from
+the profile's mean, and reports preamble index, timing advance and peak
+power on a 64-bit report port. Every occasion ends with an end record, so
+its last report exists even when nothing was detected. Root lists, cyclic
+shifts and thresholds are written over AHB-Lite on the fabric clock.
+
+The two formats differ in the figures below.
+
+=============================  ============  ============
+Figure                         Long          Short
+=============================  ============  ============
+Format bit F                   0             1
+Sequence length N              839           139
+IFFT length Nfft               1,024         256
+Beats per occasion             839           139
+Occasions held in bin buffers  1             2
+Tail cycles per root           4,096         1,024
+Cyclic shift Ncs               13 to 419     2 to 69
+Windows per root NWIN          1 to 64       1 to 64
+Roots per list                 1 to 16       1 to 16
+=============================  ============  ============
+
+The block is one flat level, named ``prach``, with top module ``prach_top``.
+The IFFT has one lane (``IFFT_LANES`` = 1). A second lane would double the
+throughput, but it needs its own five delay-line macros, which makes 27
+macros against the memory release's cap of 24. It would also put two
+accesses a cycle on the single-port short-profile macro and on the short bin
+buffer. Two lanes are therefore outside what the memory release allows.
+
+
+2 Clocks, resets and modes
+==========================
+
+2.1 Clocks
+----------
+
+The block has two clocks, asynchronous to each other.
+
+=======  ========  ==========  ===================  ====================
+Clock    Period    Frequency   Domain               Entry
+=======  ========  ==========  ===================  ====================
+clk      0.941 ns  1.0625 GHz  core                 south edge, centre
+hclk     4.0 ns    250 MHz     AHB-Lite front end   south edge, centre
+=======  ========  ==========  ===================  ====================
+
+Six root clock gates sit at the centre of the die. Each is the kit's
+integrated clock gate behind the ``clock_gate`` wrapper, with ``scan_en`` on
+its test enable. The gates and their loads are listed below.
+
+===  ===================  =====================================================
+No.  Gate                 Loads
+===  ===================  =====================================================
+1    long path            long bin buffer, long root generator and correlator,
+                          IFFT head
+2    short path           short bin buffer, short root generator and correlator
+3    IFFT tail            IFFT tail
+4    accumulator          accumulator and the five profile macros
+5    detectors            both peak detectors, report FIFO
+6    configuration        configuration registers
+===  ===================  =====================================================
+
+The ingest front ends, the IFFT arbiter, the gate-enable logic and the
+synchronizers run on the free ``clk``. Each enable is registered and is high
+while its unit has work pending upstream or in flight. It rises at least one
+cycle before the unit's first input. Macro clock pins hang on the register
+tree of their gate, not on a separate macro tree.
+
+2.2 Resets
+----------
+
+All flip-flops use a synchronous reset. The two resets are described below.
+
+============  ======  ============================================  ==========================================
+Reset         Active  At the pin                                    Inside
+============  ======  ============================================  ==========================================
+rst_n         low     asynchronous, at least 16 clk cycles long,    ``reset_sync`` asserts and releases the
+                      with clk running                              core reset two clk edges after the pin
+ahb_hresetn   low     released on an hclk edge as AHB-Lite          synchronous reset of the AHB front end,
+                      requires, timed as an hclk input              used directly
+============  ======  ============================================  ==========================================
+
+The gate-enable registers reset to 1, so the root gates are open while their
+domain is in reset and all gated flip-flops see the synchronous reset. The
+16-cycle minimum covers the synchronizer, the enable registers and the gates
+with margin. It also makes a core reset at least 15.1 ns wide, so the
+``hclk`` domain, sampling at 4 ns intervals, always sees it.
+
+A core reset alone clears the core registers, queues, buffer states and the
+configuration, and holds ``in_l_ready``, ``in_s_ready`` and ``rpt_valid``
+low. AHB accesses to core registers during it end with an ERROR response. An
+AHB reset alone resets only the AHB front end. Processing and reports go on
+with the configuration held in the core domain. The Terek-PRACH Interface,
+section 6, gives the outcome at the ports, including a transfer in the first
+cycle after each reset ends.
+
+2.3 Modes
+---------
+
+The block is signed off in two modes.
+
+=======  =================================  ====================================
+Mode     Clocks                             ``scan_en`` in the constraints
+=======  =================================  ====================================
+func     clk at 0.941 ns, hclk at 4.0 ns    held at 0 by case analysis
+shift    clk and hclk at 10 ns              left free
+=======  =================================  ====================================
+
+An integrated clock gate whose test enable is held at 1 passes no edge in the
+static timing tool. Holding ``scan_en`` at 1 in the shift mode would leave the
+flip-flops behind the root gates unclocked and their shift paths untimed, so
+``scan_en`` is left free there. The flow's constraints leave it free in
+both modes for the same reason, so that hold is repaired on shift paths
+across gated branches. The tester holds ``scan_en`` at 1 while shifting.
+
+2.4 Crossings
+-------------
+
+The signals below cross between the domains. Only the ``sync_2ff`` and
+``reset_sync`` wrappers make a crossing.
+
+=====================================  =====  =====  ======================================
+Signal                                 From   To     Scheme
+=====================================  =====  =====  ======================================
+rst_n                                  pin    clk    ``reset_sync``, two stages
+core access request                    hclk   clk    ``sync_2ff``, four-phase handshake
+core access active and done            clk    hclk   ``sync_2ff``
+core reset state                       clk    hclk   ``sync_2ff``, shown in STATUS
+access address and write data          hclk   clk    held stable while the request is high
+read data and error                    clk    hclk   held stable while done is high
+=====================================  =====  =====  ======================================
+
+
+3 Units and pipeline
+====================
+
+3.1 Units
+---------
+
+The units below are one module each, in data-flow order.
+
+=================  ==========================================  ====================================================
+Unit               Module                                      Function
+=================  ==========================================  ====================================================
+Ingest (x2)        ``ingest``                                  skid buffer, beat count, bin-buffer write,
+                                                               occasion queue
+Bin buffers        ``bin_buffer_long``, ``bin_buffer_short``   8 and 4 macros, 128-bit words from two macros each
+Root generator     ``root_gen``                                reference sequence from a root and its modular
+(x2)                                                           inverse
+Correlator (x2)    ``correlator``                              bin read, antenna select, complex multiply,
+                                                               rounding, zero padding
+IFFT arbiter       ``ifft_arbiter``                            grants roots onto the IFFT tail
+IFFT               ``ifft_head``, ``ifft_tail``,               1,024-point radix-2^2 single-path delay feedback
+                   ``ifft_stage``, ``twiddle_rom``
+Accumulator        ``accumulator``                             power, four-antenna read-modify-write of the
+                                                               profile, profile sum
+Peak detector      ``peak_detector``                           threshold, window maxima, records, short windows
+(x2)                                                           held in registers
+Report FIFO        ``report_fifo``                             16 records, drives ``rpt_*``
+AHB-Lite           ``ahb_slave``, ``config_regs``              ``hclk`` front end, handshake into ``clk``, root
+                                                               lists with their inverses, settings
+Wrappers           ``sram_sp_256x64``, ``sram_rf_128x64``,     kit macros and cells
+                   ``sram_rf_64x64``, ``clock_gate``,
+                   ``sync_2ff``, ``reset_sync``
+=================  ==========================================  ====================================================
+
+3.2 IFFT
+--------
+
+The IFFT is split at its radix-2^2 boundary. The head holds stages 1 and 2,
+with delays of 512 and 256 samples, and the 1,024-point twiddle. Only long
+frames pass through it. The tail holds stages 3 to 10, with delays of 128
+down to 1 and their twiddles, which together form a complete 256-point
+pipeline. A long frame leaves the head as four consecutive 256-sample
+blocks, and a short frame enters the tail directly. Each butterfly scales by
+one half, and the format and antenna travel with the samples.
+
+The head latency H runs from a frame's first input sample to its first
+output sample. It is the two feedback delays plus the head's pipeline
+registers (R_head)::
+
+    H = 512 + 256 + R_head = 768 + 7 = 775 cycles
+
+.. TODO-LEAD: confirm head register count
+
+The tail latency, from a block's first input sample to its first output
+sample, is at most 276 cycles (255 of delay and 21 of registers).
+
+3.3 Scheduling
+--------------
+
+The tail takes one sample per cycle and is the resource that both formats
+share. The IFFT arbiter keeps the cycle up to which the tail is committed and
+grants whole roots by these rules.
+
+* A root is ready when its occasion has been received and its profile buffer
+  is free. A short root also needs a free window-register set. The short
+  profile half and the window set are chosen by the same buffer bit.
+* A long root is started so that its first sample enters the head H cycles
+  before its tail slot. A short root is started so that its first sample
+  enters the tail at the end of the committed work. A grant is either back
+  to back with committed work or made while head, tail and correlators are
+  all empty.
+* A granted root runs its four frames without a gap. When both formats hold
+  a ready root, grants alternate between them.
+* Only one source drives the tail input in any cycle, which an assertion
+  checks. The tail accepts a block only when it is empty or exactly 256m
+  cycles after the previous block started (m a positive integer).
+* Back-pressure on the report port stops new grants through the buffer rules
+  above and never stalls a frame in flight.
+
+The modular inverse of each root is found by a serial search when its list
+entry is written, and is stored beside the root. No search therefore lies
+between an occasion's last bin and its first frame. The AHB write of the
+entry completes only after its search, and a list entry can be written only
+while its format is disabled and idle, so an occasion cannot see a root with
+another root's inverse.
+
+3.4 Throughput
+--------------
+
+Under the sustained workload, with both ingest ports kept busy by
+back-to-back occasions, the tail must be busy in at least 95% of cycles.
+
+Switching between formats costs no cycle. A long root spends its head
+latency while the tail still runs the committed work, so its first sample
+reaches the tail input in the cycle after the last committed sample. A short
+root is aligned the same way. Both formats enter the tail in whole 256-sample
+blocks, which is the alignment the tail needs. The accumulator and the
+detectors keep separate buffers per format.
+
+A ready root does not wait for a profile buffer in the sustained
+workload either. The figures that show this are given below, counted from the last
+sample of a root entering the tail.
+
+=======================================  ==================  ===========================
+Buffer                                   Free again after    Needed again after
+=======================================  ==================  ===========================
+long profile buffer (tail, accumulator,  about 1,350 cycles  4,096 cycles, less H and
+profile scan)                                                the correlator lead
+short profile half and window set        about 350 cycles    1,024 cycles, less the
+(tail, accumulator, window tests)                            correlator lead
+=======================================  ==================  ===========================
+
+The long bin buffer holds one occasion, so the long format pauses while it
+is refilled (839 beats and the commit). Short roots fill the tail meanwhile,
+because the short bin buffers hold two occasions and the short port is kept
+busy.
+
+The tail is therefore busy throughout the steady state. Busy is lost
+only at the start, at most 151 cycles (139 beats, 4 to commit, 8 in the
+correlator), and in the drain after the last tail input, at most about 1,350
+cycles. A workload that offers at least 40,000 tail cycles of work thus
+measures at least 96%.
+
+3.5 Short-occasion latency
+--------------------------
+
+The short-occasion latency runs from the cycle in which the last beat of a
+short occasion is accepted to the first cycle in which ``rpt_valid`` shows
+that occasion's end record. It is measured with one root in the list, the
+IFFT free and ``rpt_ready`` held high, and must be at most 1,500 cycles. The
+steps below give the derivation. Each figure is a ceiling for its unit.
+
+=================================================================  ======
+Step                                                               Cycles
+=================================================================  ======
+ingest commit, grant and correlator start                               4
+correlator pipeline (bin read, reference, multiply, rounding)           8
+four frames into the tail                                           1,024
+tail (delays, stage registers, twiddle multipliers, macro reads)      276
+last accumulator pass                                                   5
+window tests (up to 64) and end record                                 66
+report FIFO and output register                                         3
+total                                                               1,386
+=================================================================  ======
+
+The margin is 114 cycles. The short peak detector takes each final profile
+value as the accumulator produces it in the fourth antenna's pass, keeps each
+window's maximum and position in registers, and tests the windows once the
+pass and its profile sum are complete. It never reads the short-profile
+macro, so a following short occasion, which uses the other profile half and
+the other window set, cannot delay it. A root that is its own inverse (138)
+takes the same time, because its inverse is stored.
+
+
+4 Memories
+==========
+
+4.1 Macros
+----------
+
+The block holds 22 macros of the memory release's remaining shapes. Each
+macro sits behind its wrapper, and only wrappers name kit cells.
+
+===========================  ======================  =====  ==================
+Role                         Shape (kit name)        Count  Wrapper
+===========================  ======================  =====  ==================
+long bins, one occasion      ``fakeram_256x64``      8      ``sram_sp_256x64``
+short bins, two occasions    ``fakeram_256x64``      4      ``sram_sp_256x64``
+long profiles, two buffers   ``fakeram_256x64``      4      ``sram_sp_256x64``
+short profiles, two halves   ``fakeram_256x64``      1      ``sram_sp_256x64``
+IFFT head delay lines        ``fakeregfile_128x64``  3      ``sram_rf_128x64``
+IFFT tail delay lines        ``fakeregfile_64x64``   2      ``sram_rf_64x64``
+===========================  ======================  =====  ==================
+
+4.2 Addressing
+--------------
+
+Bin and profile words are built from two macros, except the short profile.
+The mapping is given below.
+
+================  =========================================================================
+Use               Mapping
+================  =========================================================================
+long bins         bin k in pair k[9:8] at address k[7:0], word {macro 1, macro 0} holds
+                  antennas {3, 2} and {1, 0}
+short bins        pair = occasion buffer, bin k at address k[7:0]
+long profiles     word w (0 to 511) holds {P(w + 512), P(w)}, in macro w[8] at address w[7:0]
+short profile     word w (0 to 127) of half h holds {P(w + 128), P(w)}, at address {h, w[6:0]}
+head delay lines  BF2I delay 512 in two macros (256 words, top word-address bit selects the
+                  macro), BF2II delay 256 in one macro, two samples per word
+tail delay lines  BF2I delay 128 in one macro, BF2II delay 64 in one macro (32 words used),
+                  two samples per word
+================  =========================================================================
+
+The tail's delays of 32, 16, 8, 4, 2 and 1 samples (63 in all) are
+flip-flops. The IFFT output is in bit-reversed order, so the points t and
+t + Nfft/2 leave in consecutive cycles and fall on one profile word.
+Consecutive words of a long profile alternate between its two macros. Bins
+from N up to Nfft are not written or read, because unwritten macro words
+are unknown. The correlator inserts the zeros instead.
+
+4.3 Port schedules
+------------------
+
+Each single-port macro has one user at a time, and no macro is read and
+written at one address in one cycle. The schedule of the bin buffers and the
+long profiles is given below.
+
+==================  ===================================  =============================================
+Macros              Written by, when                     Read by, when
+==================  ===================================  =============================================
+long bins (8)       ingest, one word per accepted beat,  long correlator, bin k in cycle k of each
+                    bins 0 to 838, while the buffer is   1,024-cycle frame for k < 839, four frames per
+                    free                                 root. Pair j is read in cycles 256j to
+                                                         256j + 255 of a frame. The buffer is released
+                                                         after the last root's last read.
+short bins (4)      ingest, one word per accepted beat,  short correlator, bin k in cycle k of each
+                    into the free pair                   256-cycle frame for k < 139, from the other
+                                                         pair
+long profiles (4)   accumulator, on the buffer of the    long peak detector, on the other buffer, one
+                    root in the tail. One word every     point per cycle for q = 1 to 1,023, then q = 0
+                    second cycle, alternating macros.    (1,024 reads per root, each word read twice).
+                    Pass 0 writes. Passes 1 to 3 read    Macro 1 is read for q = 1 to 256 and 513 to
+                    and write back.                      768, macro 0 for the rest.
+==================  ===================================  =============================================
+
+The single short-profile macro is the tightest port. The accumulator is its
+only user. A word is read in the first cycle of its sample pair and written
+in the second, counted at the macro. The schedule in each pass of a short
+root is given below.
+
+======  =======  =======================  ========================================
+Pass    Antenna  First cycle of a pair    Second cycle of a pair
+======  =======  =======================  ========================================
+0       0        no access                write P = pw0
+1       1        read                     write the sum
+2       2        read                     write the sum
+3       3        read                     no access, the final points go to the
+                                          short peak detector
+======  =======  =======================  ========================================
+
+The macro is thus used in every cycle in passes 1 and 2 and in alternate
+cycles in passes 0 and 3. Blocks enter the tail at multiples of 256 cycles,
+so the phase of the pairs stays fixed, and the last reads of one root and
+the first writes of the next (in the other half) fall in opposite cycles.
+
+Each delay line is written one word every second cycle, holding the two
+newest samples, and read one word every second cycle while its stage runs.
+The read of any cycle is two words ahead of the write, so no macro address is
+read and written in one cycle. The delay from input to output is
+exactly the stage's delay. The BF2I line of the head puts words 0 to 127 in
+one macro and 128 to 255 in the other, so each of them is written and read
+for 256 consecutive cycles of every 512.
+
+4.4 Read timing and models
+--------------------------
+
+A macro's output is valid only in the cycle after a read with chip enable
+high, and the kit's model drives unknowns otherwise, so no logic uses it
+then. A bin-buffer or profile read returns its data one cycle after the
+macro registers the address, and the data is registered in the first
+flip-flop after the macro. From the address flip-flop to registered data is
+thus exactly two cycles, so the rebanking adds no stage. Only the word
+select lies between a macro output and that flip-flop. Each wrapper asserts
+its one-cycle macro read latency and that a read after a write returns the
+written word.
+
+The kit's model of the 256x64 shape ORs each write into the old word, and
+its 1R1W models have the wrong ports. The project therefore keeps its own
+models of all three shapes, in which a write replaces the word and a read
+without chip enable gives unknowns. They are named as the macro models in the
+sign-off configuration and serve all simulations.
+
+4.5 Memory release
+------------------
+
+The withdrawn 256x128 shape (``fakeram_256x128``) is removed by the
+technology set-up, which builds the run-time platform under ``build/`` from
+the installed kit and leaves out the shape's LEF, Liberty and Verilog. The
+flow and sign-off read only that platform. A project check shows the shape
+absent from the platform and from all netlists.
+
+
+5 Arithmetic
+============
+
+5.1 Number formats
+------------------
+
+A sample is complex, with 16-bit two's complement I and Q, packed as
+{Q[15:0], I[15:0]}. The operators below are used throughout.
+
+=================  ===========================================================
+Operator           Definition
+=================  ===========================================================
+``sat16(x)``       clamps a wider signed value to -32,768 to 32,767
+``rshift(x, s)``   arithmetic shift right, which rounds towards minus infinity
+``mulq15(x, w)``   complex product with full-precision products and sum, then
+                   one rounding, then saturation, as below
+=================  ===========================================================
+
+::
+
+    out_I = sat16(rshift(xI*wI - xQ*wQ + 16384, 15))
+    out_Q = sat16(rshift(xI*wQ + xQ*wI + 16384, 15))
+
+5.2 Sine table
+--------------
+
+The twiddles and the root generator share one sine table of 257 entries,
+generated by the project's table script into ``twiddle_rom``. An angle a has
+10 bits in units of 2 pi / 1,024, with quadrant qd = a[9:8] and r = a[7:0]::
+
+    T[i]       = floor(32767 * sin(pi * i / 512) + 0.5),   i = 0 .. 256
+    sin1024(a) = +T[r] (qd 0),  +T[256 - r] (qd 1),  -T[r] (qd 2),  -T[256 - r] (qd 3)
+    cos1024(a) = sin1024((a + 256) mod 1024)
+
+5.3 Root generator
+------------------
+
+The root generator takes a root u (1 to N - 1) and its modular inverse
+v = u^-1 mod N, and gives R(k) for k = 0 to N - 1, one per cycle::
+
+    inv2   = (N + 1) / 2
+    p(0)   = 0                    d(0)   = ((v + 1) * inv2) mod N
+    p(k+1) = (p(k) + d(k)) mod N  d(k+1) = (d(k) + v) mod N
+    a(k)   = floor((2048 * p(k) + N) / (2 * N)) mod 1024
+    R(k)   = cos1024(a(k)) - j sin1024(a(k))
+
+The recursion gives p(k) = k (v k + 1) / 2 mod N, and a(k) is
+round(1,024 p / N) with halves rounded up. The hardware may form a(k) with a
+reciprocal multiply, but it must equal the formula for every p from 0 to
+N - 1, which a unit test checks exhaustively. The negation of a table value
+cannot overflow, because the table holds at most 32,767.
+
+The inverse is found by a serial search over the candidates v = 1, 2, and so
+on, one per ``clk`` cycle. A search therefore takes v cycles, at most 838
+for a long root and 138 for a short one.
+
+5.4 Correlator
+--------------
+
+For a root and antenna a, with the frames in the order a = 0, 1, 2, 3, the
+correlator gives for k = 0 to Nfft - 1::
+
+    y(k) = mulq15(bin_k[a], R(k))   for k < N
+    y(k) = 0                        for N <= k < Nfft
+
+Samples leave in k order, one per cycle, and the four frames of a root follow
+each other without a gap (4 Nfft cycles).
+
+5.5 IFFT
+--------
+
+The IFFT is a radix-2^2 decimation-in-frequency pipeline that scales by one
+half in each butterfly. The RTL gives the same numbers as this vector
+definition of a block x of length L (1,024, 256, 64, 16 or 4), with
+L4 = L / 4.
+
+1. BF2I, for n = 0 to L/2 - 1, on I and Q separately with a 17-bit sum.
+   The results fit 16 bits, so no saturation is needed::
+
+       s0(n) = rshift(x(n) + x(n + L/2), 1)
+       s1(n) = rshift(x(n) - x(n + L/2), 1)
+
+2. Trivial rotation. For n = L4 to L/2 - 1, s1(n) is multiplied by +j,
+   which maps (I, Q) to (sat16(-Q), I). The stream s0 is not rotated.
+3. BF2II, on each stream s (s0, or s1 after rotation), for n = 0 to L4 - 1::
+
+       g0(n) = rshift(s(n) + s(n + L4), 1)
+       g1(n) = rshift(s(n) - s(n + L4), 1)
+
+4. The quarters, in stream order, are Q0 = g0 of s0, Q1 = g1 of s0,
+   Q2 = g0 of s1 and Q3 = g1 of s1.
+5. When L4 > 1, sample n of quarter Qm is multiplied by W(e n) with
+   ``mulq15``, where e is 0, 2, 1 and 3 for Q0 to Q3. Q0 passes without a
+   multiplier::
+
+       W(x) = cos1024(x * 1024/L mod 1024) + j sin1024(x * 1024/L mod 1024)
+
+6. Each quarter is transformed as a block of length L4, and the results are
+   joined in quarter order.
+
+A long frame is the head pair at L = 1,024 with its twiddle, then the tail on
+each of the four quarters. A short frame is the tail alone at L = 256. The
+tail is the pairs at L = 256, 64, 16 and 4, with twiddles after the first
+three. Output position s (0 to Nfft - 1) holds point t = bitrev(s), reversed
+over log2(Nfft) bits. The result is the inverse DFT scaled by 1/Nfft, within
+rounding.
+
+5.6 Power and profile
+---------------------
+
+For output point t of antenna a, the power and the profile are::
+
+    pw_a(t) = rshift(zI^2 + zQ^2, 2)                   at most 2^29
+    P(t)    = pw_0(t) + pw_1(t) + pw_2(t) + pw_3(t)    32 bits unsigned, no overflow
+    PS      = sum of P(t) over t                       42 bits
+    M       = PS >> log2(Nfft)                         32 bits used
+
+5.7 Threshold and windows
+-------------------------
+
+Each format has a cyclic shift Ncs, a window count NWIN (with
+NWIN Ncs <= N) and a threshold factor THR (8 bits, in sixteenths). The
+threshold is T = (M THR) >> 4, from a 40-bit product compared in full width.
+
+Window membership and timing advance of point t are::
+
+    q = (Nfft - t) mod Nfft
+    D = q * N
+    E = Ncs * Nfft
+    if D > (N - Ncs) * Nfft:   v = 0,             rem = N * Nfft - D
+    else:                      v = ceil(D / E),   rem = v * E - D
+    TA = rem >> (log2(Nfft) - 4)
+
+The point belongs to window v when v < NWIN, and to no window otherwise
+(q = 0 gives v = 0 and rem = 0). TA is in sixteenths of a sequence sample and
+is below 16 Ncs, so it fits 13 bits. For a preamble with cyclic shift
+v Ncs and delay tau, the peak lies at t = (tau - v Ncs) Nfft / N mod Nfft.
+
+A window's maximum is the largest P over its points, and a tie goes to the
+lowest t. The window is detected when its maximum is greater than T. A
+detection reports the preamble index PI = slot NWIN + v (slot being the
+root's position in the list, from 0), the TA of the maximum's point and the
+maximum P.
+
+The long detector scans q = 1 to 1,023 and then q = 0, the order in which
+the windows are contiguous. Within a root the records therefore follow the
+windows 1, 2, ..., NWIN - 1 and then 0, in both formats. The report fields
+and the order of records are specified in the Terek-PRACH Interface,
+section 2.
+
+
+6 Size
+======
+
+The macro areas follow from the kit's LEF sizes, given below.
+
+======================  ==============  ==========  =====  ===========
+Shape                   Size (um)       Area (um2)  Count  Total (um2)
+======================  ==============  ==========  =====  ===========
+``fakeram_256x64``      16.72 x 42.0        702.2     17       11,938
+``fakeregfile_128x64``   8.36 x 33.6        280.9      3          843
+``fakeregfile_64x64``    8.36 x 28.0        234.1      2          468
+total                                                 22       13,249
+======================  ==============  ==========  =====  ===========
+
+The cell estimate by unit, before scan, clock tree and repair, is given
+below.
+
+==================================================  ======
+Unit                                                Cells
+==================================================  ======
+ingest and bin-buffer control (x2)                   3,000
+root generators (x2)                                 8,000
+correlators (x2)                                     7,000
+IFFT head                                            7,000
+IFFT tail, with 63 samples of delay in flip-flops   20,000
+accumulator                                          3,000
+long peak detector, short detector control,          5,000
+report FIFO
+short window registers, two sets of 64 x 40 bits    10,000
+AHB-Lite, configuration, crossings, arbiter          5,500
+total                                               68,500
+==================================================  ======
+
+The two window-register sets hold 5,120 flip-flops, and their load and
+select logic roughly doubles that count. The requirement asks for about
+50,000 instances. The locked planned size is 100,000 cells, and the
+synthesized netlist may hold 1.5 times that. Cells are counted at the first
+synthesis, which runs with the final synthesis settings. If the count lies
+outside 35,000 to 70,000, the planned size in this section is corrected and
+the reason given. Nothing is padded or cut to meet it.
+
+The measured figures are given below.
+
+.. TODO-LEAD: measured figure
+
+=======================================  ===============  ========
+Figure                                   Estimate         Measured
+=======================================  ===============  ========
+cells at first synthesis                 68,500           pending
+standard-cell area with scan (um2)       7,700 to 10,000  pending
+flip-flops (sets the scan chain count)                    pending
+=======================================  ===============  ========
+
+
+7 Floorplan
+===========
+
+7.1 Outline
+-----------
+
+Utilization here is standard-cell area over the core area that the macros
+leave free. The outline is a 1.6:1 rectangle at 52% starting utilization,
+and follows from the cell area::
+
+    macros                          13,249 um2
+    free area    7,700 / 0.52  =    14,808 um2
+    core                            28,057 um2  =  211.9 x 132.4 um at 1.6:1
+
+The core is thus about 212 by 132 um, and the macros take 47% of it. The
+figure of 7,700 um2 was estimated for 58,500 cells, before the second
+window-register set of the short detector. The 5,120 scan flip-flops of the
+two sets alone take about 1,870 um2 (0.3645 um2 each). At 10,000 um2 of
+cells the same rule gives a core of 228 by 142.5 um, with the macros at 41%. The outline is fixed at RTL freeze from the measured cell
+area.
+
+.. TODO-LEAD: measured figure
+
+The outline fixed at RTL freeze is pending.
+
+7.2 Bands
+---------
+
+The floorplan follows the data flow from west to east in three horizontal
+bands, arranged as below.
+
+===========  ==============================  ==============================  ===========================
+Band         West                            Centre                          East
+===========  ==============================  ==============================  ===========================
+north row    long bin buffer, 4 pairs        long bin buffer                 short-profile macro
+middle       ingest, correlators, root       arbiter, IFFT head and tail     accumulator, peak
+             generators                      around the 5 delay-line macros  detectors, report FIFO
+south row    short bin buffer, 2 pairs       AHB-Lite and clock entry,       long profiles, 2 pairs
+                                             no macros
+===========  ==============================  ==============================  ===========================
+
+The kit macros have all pins on one vertical edge on M4. Only the R0 and MY
+orientations are used, so the pins stay on M4 across the edge. The two
+macros of a bin or profile word face each other across one pin channel, so
+both lie at the same distance from their logic. The delay-line macros sit in
+the middle band as facing pairs, with the butterflies in their channels.
+
+With 8 um pin channels the rows fit the core width, as below.
+
+==========  ====================================  ==========================  ======
+Row         Macros                                Channels                    Width
+==========  ====================================  ==========================  ======
+north       9 x 16.72 um = 150.5 um               5 x 8 um                    190.5
+south       8 x 16.72 um = 133.8 um               4 x 8 um                    165.8
+==========  ====================================  ==========================  ======
+
+The middle band is 132 - 2 x 42 = 48 um high. The delay-line macros (33.6
+and 28.0 um high) fit in it, and it leaves 8,865 um2 free. At 60% density
+that holds about 5,300 um2 of cells, so about 2,400 um2 of the 7,700 um2 are
+placed in the macro rows. The kit's tap script puts a tap at both ends of
+every row, so the pin channels also hold cells. The logic that serves a macro
+is placed in its channel or beside it. The ingest write paths and the
+correlator front ends go by the bin pairs, and the accumulator and the long
+peak detector by the profile pairs. No region exceeds 60% standard-cell
+density at placement, and the project's floorplan check reports each
+region's density.
+
+7.3 Pins
+--------
+
+Each interface has one prefix, one edge and one budget. The pins per edge are
+given below (S is the scan chain count).
+
+======  ============================================  ==========  =======
+Edge    Ports                                         Pins        Layer
+======  ============================================  ==========  =======
+west    ``in_l_*`` in the upper half, ``in_s_*`` in   262         M4
+        the lower half
+east    ``rpt_*``                                     66          M4
+south   ``ahb_*``, with ``clk``, ``rst_n`` and        90          M5
+        ``hclk`` at the centre
+north   ``scan_*``                                    1 + 2S      M5
+======  ============================================  ==========  =======
+
+The west edge is the busiest, with 262 pins along 132 um, a mean pitch of
+0.50 um against an M4 track pitch of 0.048 um.
+
+7.4 Power grid
+--------------
+
+Signals route on M1 to M7, and M8 and M9 carry only supply. The grid has M1
+and M2 rails, sparse M5 and M6 straps that also reach the macros' M4 supply
+pins, and dense M8 and M9 straps. The block's supply pins are on M9.
+
+
+8 Timing
+========
+
+8.1 Budget
+----------
+
+At the slow corner (SS, 0.63 V, 100 C) the core cycle leaves about 760 ps for
+logic. The derivation uses the kit's LVT flip-flop figures at 20 ps clock
+slew and assumes about 150 ps of clock path below the last common buffer.
+
+==============================================================  =======
+Item                                                            ps
+==============================================================  =======
+period                                                              941
+setup uncertainty                                                   -28
+flip-flop setup                                                     -20
+5% derate on the unshared clock branches (2 x 5% of 150 ps)         -15
+left for clock-to-output and logic, late-derated                    878
+divided by 1.05                                                     836
+clock-to-output                                                     -70
+left for logic                                                      766
+==============================================================  =======
+
+At about 30 ps for a loaded LVT gate at the slow corner, this is about 25
+gate levels. The rules below follow.
+
+=====================  ===================================================
+Path                   Rule
+=====================  ===================================================
+16x16 multiply         two register stages at least, three in twiddle
+                       multipliers
+adder with a mux       at most 24 bits a stage
+macro input            driven straight from a flip-flop
+macro output           only the word select before the first flip-flop
+port                   registered at the edge, in both directions
+crossing               synchronizer or handshake wrapper only
+=====================  ===================================================
+
+LVT is the main flavour for flip-flops and the clock tree. SLVT is at most
+32% of cells. Hold is checked at the slow and fast corners with 8 ps of
+uncertainty. Placed timing at the slow corner, with scan flip-flops, clock
+gates, derates and uncertainty in, must be within 5% of the period (47 ps)
+before routing starts.
+
+8.2 Macro paths
+---------------
+
+The kit's Liberty gives 218 ps from the macro clock to its output and 50 ps
+of setup and hold on each input. It has only a typical view, so sign-off
+derates the macros by 10% and these figures are estimates. With the macro's
+240 ps, a read leaves about 600 ps for the word select and the wire to the
+first flip-flop. The correlator's 128-bit bin word comes from two macros, and
+the farther one sets the read path. A write from a flip-flop leaves about
+730 ps for the wire. The 50 ps hold on macro inputs is met by letting macro
+clocks arrive early by design.
+
+8.3 Ports
+---------
+
+The port budgets are the outside's share of the cycle, counted from the mean
+clock arrival at the port registers. They apply in both directions, so ready
+signals are held to the same delay as the data they qualify.
+
+==========================  =====  ============  ===========================================
+Interface                   Mode   Budget        Left in the block after setup uncertainty
+==========================  =====  ============  ===========================================
+``in_l_*``, ``in_s_*``      func   376 ps        537 ps
+``rpt_*``                   func   423 ps        490 ps
+``ahb_*``                   func   2.0 ns        1.972 ns
+every port                  shift  3.0 ns        6.972 ns
+``rst_n``                   func   asynchronous  synchronized by ``reset_sync``
+==========================  =====  ============  ===========================================
+
+All outputs come from flip-flops, and all inputs are registered at the
+edge. Two inputs act in the cycle they arrive, because their handshakes need
+it. ``rpt_ready`` drives the load enable of the report output register and
+the FIFO pop, and ``ahb_hsel``, ``ahb_htrans`` and ``ahb_hready`` drive the
+next state of the ``ahb_hreadyout`` flip-flop. Both paths keep over 400 ps
+after their budgets.
+
+
+9 Power
+=======
+
+The detector idles between occasions most of the time, and the node's
+low-traffic energy budget counts that idle power. Standard-cell power with no
+occasion queued must be at most 15% of its figure under the sustained
+workload. All units but the ingest front ends, the arbiter and the
+synchronizers therefore stop at their root gates when idle, and the
+configuration registers are clocked only for an access. The ratio is taken from the idle
+and sustained windows of the workload run.
+
+The static drop must be at most 2.5% on each rail (17.5 mV at the typical
+corner's 0.70 V), with 2.0 mW for each 256x64 macro and 1.2 mW for each 1R1W
+macro at full access rate, 40.0 mW for the 22 macros. Standard-cell power
+comes from the workload's activity on the final netlist. This limit is the
+block's own share of the chip's drop.
+
+.. TODO-LEAD: measured figure
+
+===================================  ======  ========
+Figure                               Limit   Measured
+===================================  ======  ========
+idle over sustained cell power       15%     pending
+static drop, VDD                     2.5%    pending
+static drop, VSS                     2.5%    pending
+===================================  ======  ========
+
+
+10 Test
+=======
+
+10.1 Scan
+---------
+
+The block has full scan, with chains of at most 350 flip-flops. The chain
+count S is the sum over the two clock domains of their flip-flop counts
+divided by 350, rounded up, and is set at the first synthesis. Chains stay
+within one clock domain and are stitched by placement. The kit's scan
+flip-flop has only an inverted output, so the chains invert. Clock gates take
+``scan_en`` as their test enable. No chain ends on a synchronizer's first
+stage. A project simulation shifts a pattern through each chain.
+
+10.2 Verification
+-----------------
+
+A bit-exact Python reference model gives the expected records of each test
+case, and its IFFT is checked against a floating-point inverse DFT. The
+self-checking top-level testbench is written from this specification and the
+Terek-PRACH Interface, not from the RTL, and compares each record with the
+model. Its runs are listed below.
+
+==============  =========================================================================
+Run             Purpose
+==============  =========================================================================
+workload        both ports with back-to-back occasions, idle and sustained windows for
+                power, prints the busy figure and checks ``BUSY_COUNT``
+latency         one short root (138) with the IFFT free, prints the latency figure, then
+                a following occasion with the bound asserted
+shifts          smallest and largest cyclic shifts of both formats, window edges and TA
+lists           root lists of 1 and 16 entries, list writes, inverse read-back
+mixed           long and short roots back to back in both orders
+backpressure    ``rpt_ready`` toggled every cycle, at random, and held low while short
+                roots run back to back
+errors          beat-count errors, dropped-occasion records, ERROR responses
+resets          each reset alone in mid-traffic, an access in the first cycle after each
+registers       reset value and access of each register, back-to-back, idle and
+                zero-wait transfers
+==============  =========================================================================
+
+The busy figure (``FIGURE ifft_busy_pct``) is measured from outside. The
+window opens at the first accepted beat and closes at the last end record,
+and the figure is 100 (4,096 n_long + 1,024 n_short) / W for the long and
+short roots reported in a window of W cycles. ``BUSY_COUNT``, cleared before
+the window, must equal 4,096 n_long + 1,024 n_short at its end. Dropped
+occasions add nothing. The latency figure
+(``FIGURE short_latency_cycles``) is printed by the latency run alone.
+
+Unit tests under ``tests/unit/`` cover the wrappers and their macro models,
+the root generator's angle against the formula for all p, the IFFT stages
+and the short peak detector. A four-state simulation checks that no control
+output is unknown after reset. Sign-off covers the testbench on RTL and
+netlists, coverage, mutants, equivalence, crossings, timing, layout, drop,
+DRC and LVS.
