@@ -1,0 +1,84 @@
+# ==============================================================
+# prach.toml  Sign-off configuration of the prach block
+# ==============================================================
+
+include = "signoff/prach.limits.toml"
+design  = "design.json"
+patience = 4
+
+# --------------------------------------------------------------
+# Results of the flow
+# --------------------------------------------------------------
+
+[files]
+synth = "build/flow/results/asap7/prach/base/1_2_yosys.v"
+odb   = "build/flow/results/asap7/prach/base/6_final.odb"
+gds   = "build/flow/results/asap7/prach/base/6_final.gds"
+
+# --------------------------------------------------------------
+# Run-time platform without the withdrawn 256x128 shape
+# --------------------------------------------------------------
+
+[platform]
+lef = [
+  "build/platform/asap7/lef/asap7_tech_1x_201209.lef",
+  "build/platform/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+  "build/platform/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
+]
+gds = [
+  "build/platform/asap7/gds/asap7sc7p5t_28_L_220121a.gds",
+  "build/platform/asap7/gds/asap7sc7p5t_28_SL_220121a.gds",
+]
+
+# --------------------------------------------------------------
+# Macros, with the project's own behavioural models
+# --------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x64"
+lef   = "build/platform/asap7/lef/fakeram_256x64.lef"
+lib   = { typical = "build/platform/asap7/lib/NLDM/fakeram_256x64.lib" }
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+lef   = "build/platform/asap7/lef/fakeregfile_128x64.lef"
+lib   = { typical = "build/platform/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["tb/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+lef   = "build/platform/asap7/lef/fakeregfile_64x64.lef"
+lib   = { typical = "build/platform/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+model = ["tb/models/fakeregfile_64x64.v"]
+
+# --------------------------------------------------------------
+# Modes
+# --------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/prach_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/prach_shift.sdc"]
+
+# --------------------------------------------------------------
+# Scan, added after synthesis
+# --------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in and stitched by placement after synthesis"
+
+# --------------------------------------------------------------
+# Bench runs
+# --------------------------------------------------------------
+
+[power]
+mode    = "func"
+from_ns = "busy_start_ns"
+to_ns   = "busy_end_ns"

@@ -1,0 +1,477 @@
+// ============================================================
+// ahb_config_tb.sv  AHB-Lite front end and register unit bench
+// ============================================================
+
+`timescale 1ns/1ps
+
+module ahb_config_tb;
+
+  logic clk = 1'b0;
+  logic hclk = 1'b0;
+
+  always #0.4705 clk = ~clk;
+  always #2.0 hclk = ~hclk;
+
+  int errors = 0;
+
+  // ------------------------------------------------------------
+  // Design under test
+  // ------------------------------------------------------------
+
+  logic        rst_n = 1'b0;
+  logic        ahb_hresetn = 1'b0;
+  logic        ahb_hsel = 1'b0;
+  logic [11:0] ahb_haddr = '0;
+  logic [1:0]  ahb_htrans = 2'b00;
+  logic        ahb_hwrite = 1'b0;
+  logic [2:0]  ahb_hsize = 3'b010;
+  logic [31:0] ahb_hwdata = '0;
+  logic        ahb_hreadyout;
+  logic [31:0] ahb_hrdata;
+  logic        ahb_hresp;
+
+  logic        long_idle = 1'b1;
+  logic        short_idle = 1'b1;
+  logic        tail_busy = 1'b0;
+  logic        long_count_error = 1'b0;
+  logic        short_count_error = 1'b0;
+
+  logic        rst;
+  logic        core_request;
+  logic        request_sync;
+  logic [9:0]  core_address;
+  logic        core_write;
+  logic [31:0] core_wdata;
+  logic        core_active;
+  logic        core_done;
+  logic [31:0] core_rdata;
+  logic        core_error;
+
+  logic              long_enable;
+  logic [8:0]        long_ncs;
+  logic [6:0]        long_nwin;
+  logic [7:0]        long_thr;
+  logic [4:0]        long_list_len;
+  logic [15:0][9:0]  long_roots;
+  logic [15:0][9:0]  long_inverses;
+  logic              short_enable;
+  logic [8:0]        short_ncs;
+  logic [6:0]        short_nwin;
+  logic [7:0]        short_thr;
+  logic [4:0]        short_list_len;
+  logic [15:0][9:0]  short_roots;
+  logic [15:0][9:0]  short_inverses;
+
+  reset_sync core_reset (
+    .clk         (clk),
+    .rst_n_async (rst_n),
+    .rst         (rst)
+  );
+
+  ahb_slave front_end (
+    .hclk          (hclk),
+    .ahb_hresetn   (ahb_hresetn),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hreadyout),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hresp     (ahb_hresp),
+    .core_request  (core_request),
+    .core_address  (core_address),
+    .core_write    (core_write),
+    .core_wdata    (core_wdata),
+    .core_active   (core_active),
+    .core_done     (core_done),
+    .core_rdata    (core_rdata),
+    .core_error    (core_error),
+    .core_reset    (rst)
+  );
+
+  sync_2ff request_synchronizer (
+    .clk (clk),
+    .rst (rst),
+    .d   (core_request),
+    .q   (request_sync)
+  );
+
+  config_regs registers (
+    .clk               (clk),
+    .rst               (rst),
+    .request           (request_sync),
+    .request_address   (core_address),
+    .request_write     (core_write),
+    .request_wdata     (core_wdata),
+    .active            (core_active),
+    .done              (core_done),
+    .response_rdata    (core_rdata),
+    .response_error    (core_error),
+    .long_idle         (long_idle),
+    .short_idle        (short_idle),
+    .tail_busy         (tail_busy),
+    .long_count_error  (long_count_error),
+    .short_count_error (short_count_error),
+    .long_enable       (long_enable),
+    .long_ncs          (long_ncs),
+    .long_nwin         (long_nwin),
+    .long_thr          (long_thr),
+    .long_list_len     (long_list_len),
+    .long_roots        (long_roots),
+    .long_inverses     (long_inverses),
+    .short_enable      (short_enable),
+    .short_ncs         (short_ncs),
+    .short_nwin        (short_nwin),
+    .short_thr         (short_thr),
+    .short_list_len    (short_list_len),
+    .short_roots       (short_roots),
+    .short_inverses    (short_inverses)
+  );
+
+  // ------------------------------------------------------------
+  // Pipelined AHB-Lite master
+  // ------------------------------------------------------------
+
+  localparam int DEPTH = 1024;
+
+  logic        queue_write [DEPTH];
+  logic [11:0] queue_address [DEPTH];
+  logic [2:0]  queue_size [DEPTH];
+  logic [31:0] queue_wdata [DEPTH];
+  logic [31:0] result_rdata [DEPTH];
+  logic        result_error [DEPTH];
+  int          result_waits [DEPTH];
+
+  int  queued = 0;
+  int  completed = 0;
+  int  address_index = -1;
+  int  data_index = -1;
+  int  data_waits = 0;
+
+  task automatic push(input logic write, input logic [11:0] address, input logic [31:0] wdata,
+                      input logic [2:0] size = 3'b010);
+    queue_write[queued]   = write;
+    queue_address[queued] = address;
+    queue_size[queued]    = size;
+    queue_wdata[queued]   = wdata;
+    queued++;
+  endtask
+
+  // Transfers leave back to back; the bus is idle once all complete
+  always @(posedge hclk) begin
+    if (!ahb_hresetn) begin
+      address_index = -1;
+      data_index    = -1;
+    end else begin
+      if (data_index >= 0) begin
+        if (ahb_hreadyout) begin
+          result_rdata[data_index] = ahb_hrdata;
+          result_error[data_index] = ahb_hresp;
+          result_waits[data_index] = data_waits;
+          completed = data_index + 1;
+          data_index = -1;
+        end else begin
+          data_waits++;
+        end
+      end
+      if (data_index < 0 && address_index >= 0) begin
+        data_index    = address_index;
+        data_waits    = 0;
+        address_index = -1;
+      end
+    end
+    #0.5;
+    if (address_index < 0 && ahb_hresetn) begin
+      if (completed + (data_index >= 0 ? 1 : 0) < queued) begin
+        address_index = completed + (data_index >= 0 ? 1 : 0);
+        ahb_hsel   = 1'b1;
+        ahb_htrans = 2'b10;
+        ahb_haddr  = queue_address[address_index];
+        ahb_hwrite = queue_write[address_index];
+        ahb_hsize  = queue_size[address_index];
+      end else begin
+        ahb_hsel   = 1'b0;
+        ahb_htrans = 2'b00;
+      end
+    end
+    if (data_index >= 0)
+      ahb_hwdata = queue_write[data_index] ? queue_wdata[data_index] : 32'hdead_beef;
+  end
+
+  task automatic wait_all();
+    int guard = 0;
+    while (completed < queued && guard < 20000) begin
+      @(posedge hclk);
+      guard++;
+    end
+    @(posedge hclk);
+    if (completed < queued) begin
+      $display("ERROR bus hung at transfer %0d of %0d", completed, queued);
+      errors++;
+      completed = queued;
+    end
+  endtask
+
+  task automatic expect_result(input int index, input logic error, input logic [31:0] rdata,
+                               input string what);
+    if (result_error[index] !== error || (!error && !queue_write[index] && result_rdata[index] !== rdata)) begin
+      $display("ERROR %s: response %0d data %h, expected %0d data %h", what,
+               result_error[index], result_rdata[index], error, rdata);
+      errors++;
+    end
+  endtask
+
+  // One transfer, waited for
+  task automatic access(input logic write, input logic [11:0] address, input logic [31:0] wdata,
+                        input logic error, input logic [31:0] rdata, input string what);
+    int index;
+    index = queued;
+    push(write, address, wdata);
+    wait_all();
+    expect_result(index, error, rdata, what);
+  endtask
+
+  function automatic int modular_inverse(input int root, input int modulus);
+    for (int value = 1; value < modulus; value++)
+      if ((root * value) % modulus == 1)
+        return value;
+    return 0;
+  endfunction
+
+  // ------------------------------------------------------------
+  // Reset sequences
+  // ------------------------------------------------------------
+
+  task automatic core_reset_pulse(input int cycles);
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (cycles) @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic ahb_reset_pulse();
+    @(negedge hclk);
+    ahb_hresetn = 1'b0;
+    ahb_hsel    = 1'b0;
+    ahb_htrans  = 2'b00;
+    @(negedge hclk);
+    ahb_hresetn = 1'b1;
+    completed = queued;
+  endtask
+
+  // Polls STATUS until the core is out of reset
+  task automatic wait_core_ready();
+    int index;
+    for (int attempt = 0; attempt < 20; attempt++) begin
+      index = queued;
+      push(1'b0, 12'h004, 32'd0);
+      wait_all();
+      if (result_rdata[index][0] == 1'b0)
+        return;
+    end
+    $display("ERROR core reset never seen to end");
+    errors++;
+  endtask
+
+  // ------------------------------------------------------------
+  // Tests
+  // ------------------------------------------------------------
+
+  int index;
+  int inverse;
+
+  initial begin
+    repeat (20) @(negedge clk);
+    rst_n = 1'b1;
+    @(negedge hclk);
+    ahb_hresetn = 1'b1;
+
+    // Outputs known after reset
+    @(posedge hclk);
+    #0.1;
+    if ((^{ahb_hreadyout, ahb_hresp, ahb_hrdata}) === 1'bx) begin
+      $display("ERROR AHB outputs unknown after reset: %b %b %h", ahb_hreadyout, ahb_hresp, ahb_hrdata);
+      errors++;
+    end
+
+    // Local registers, back to back
+    index = queued;
+    push(1'b0, 12'h000, 32'd0);
+    push(1'b0, 12'h004, 32'd0);
+    push(1'b1, 12'h004, 32'h2);
+    push(1'b0, 12'h004, 32'd0);
+    wait_all();
+    expect_result(index, 1'b0, 32'h5052_4348, "ID");
+    expect_result(index + 1, 1'b0, 32'h2, "STATUS after power-up reset");
+    expect_result(index + 2, 1'b0, 32'h0, "STATUS clear");
+    expect_result(index + 3, 1'b0, 32'h0, "STATUS read right after clear");
+    if (result_waits[index] != 0 || result_waits[index + 3] != 0) begin
+      $display("ERROR local registers took wait states");
+      errors++;
+    end
+    wait_core_ready();
+
+    // Address and size errors
+    index = queued;
+    push(1'b0, 12'h014, 32'd0);
+    push(1'b1, 12'h040, 32'd1);
+    push(1'b0, 12'h140, 32'd0);
+    push(1'b0, 12'h300, 32'd0);
+    push(1'b0, 12'h008, 32'd0, 3'b001);
+    push(1'b0, 12'h002, 32'd0);
+    push(1'b0, 12'h000, 32'd0);
+    wait_all();
+    for (int i = 0; i < 6; i++)
+      expect_result(index + i, 1'b1, 32'd0, "unmapped or sized access");
+    expect_result(index + 6, 1'b0, 32'h5052_4348, "ID after errors");
+
+    // Settings, in and out of range
+    access(1'b1, 12'h020, 32'd100, 1'b0, 0, "LONG_NCS 100");
+    access(1'b1, 12'h020, 32'd12, 1'b1, 0, "LONG_NCS 12");
+    access(1'b1, 12'h020, 32'd420, 1'b1, 0, "LONG_NCS 420");
+    access(1'b1, 12'h030, 32'd70, 1'b1, 0, "SHORT_NCS 70");
+    access(1'b1, 12'h030, 32'd69, 1'b0, 0, "SHORT_NCS 69");
+    access(1'b1, 12'h024, 32'd0, 1'b1, 0, "LONG_NWIN 0");
+    access(1'b1, 12'h024, 32'd65, 1'b1, 0, "LONG_NWIN 65");
+    access(1'b1, 12'h024, 32'd8, 1'b0, 0, "LONG_NWIN 8");
+    access(1'b1, 12'h028, 32'd256, 1'b1, 0, "LONG_THR 256");
+    access(1'b1, 12'h028, 32'd160, 1'b0, 0, "LONG_THR 160");
+    access(1'b1, 12'h02c, 32'd17, 1'b1, 0, "LONG_LIST_LEN 17");
+    access(1'b1, 12'h02c, 32'd2, 1'b0, 0, "LONG_LIST_LEN 2");
+    access(1'b1, 12'h034, 32'd3, 1'b0, 0, "SHORT_NWIN 3");
+    access(1'b1, 12'h038, 32'd128, 1'b0, 0, "SHORT_THR 128");
+    access(1'b1, 12'h03c, 32'd1, 1'b0, 0, "SHORT_LIST_LEN 1");
+    access(1'b0, 12'h020, 0, 1'b0, 32'd100, "LONG_NCS read");
+    access(1'b0, 12'h024, 0, 1'b0, 32'd8, "LONG_NWIN read");
+    access(1'b0, 12'h028, 0, 1'b0, 32'd160, "LONG_THR read");
+    access(1'b0, 12'h02c, 0, 1'b0, 32'd2, "LONG_LIST_LEN read");
+    access(1'b0, 12'h030, 0, 1'b0, 32'd69, "SHORT_NCS read");
+
+    // Root lists and their inverses
+    access(1'b1, 12'h100, 32'd129, 1'b0, 0, "LONG_ROOT[0] 129");
+    index = queued;
+    push(1'b1, 12'h104, 32'd838);
+    wait_all();
+    expect_result(index, 1'b0, 0, "LONG_ROOT[1] 838");
+    $display("LONG_ROOT write with the longest search: %0d hclk wait states", result_waits[index]);
+    if (result_waits[index] * 4.0 < 837 * 0.941) begin
+      $display("ERROR root write completed before its search");
+      errors++;
+    end
+    access(1'b1, 12'h100, 32'd0, 1'b1, 0, "LONG_ROOT 0");
+    access(1'b1, 12'h108, 32'd839, 1'b1, 0, "LONG_ROOT 839");
+    access(1'b1, 12'h200, 32'd139, 1'b1, 0, "SHORT_ROOT 139");
+    access(1'b1, 12'h23c, 32'd138, 1'b0, 0, "SHORT_ROOT[15] 138");
+    access(1'b1, 12'h200, 32'd7, 1'b0, 0, "SHORT_ROOT[0] 7");
+    inverse = modular_inverse(129, 839);
+    access(1'b0, 12'h100, 0, 1'b0, {6'd0, 10'(inverse), 16'd129}, "LONG_ROOT[0] read");
+    access(1'b0, 12'h104, 0, 1'b0, {6'd0, 10'd838, 16'd838}, "LONG_ROOT[1] read");
+    access(1'b0, 12'h23c, 0, 1'b0, {8'd0, 8'd138, 16'd138}, "SHORT_ROOT[15] read");
+    inverse = modular_inverse(7, 139);
+    access(1'b0, 12'h200, 0, 1'b0, {8'd0, 8'(inverse), 16'd7}, "SHORT_ROOT[0] read");
+    for (int root = 1; root < 139; root += 9) begin
+      access(1'b1, 12'h204, root, 1'b0, 0, "SHORT_ROOT[1] sweep");
+      access(1'b0, 12'h204, 0, 1'b0, {8'd0, 8'(modular_inverse(root, 139)), 16'(root)}, "SHORT_ROOT[1] sweep read");
+    end
+
+    // Enables
+    access(1'b1, 12'h008, 32'h2, 1'b1, 0, "SHORT_EN with NWIN*NCS over N");
+    access(1'b1, 12'h030, 32'd2, 1'b0, 0, "SHORT_NCS 2");
+    access(1'b1, 12'h03c, 32'd3, 1'b0, 0, "SHORT_LIST_LEN 3");
+    access(1'b1, 12'h008, 32'h2, 1'b1, 0, "SHORT_EN with an unset root in the list");
+    access(1'b1, 12'h03c, 32'd2, 1'b0, 0, "SHORT_LIST_LEN 2");
+    access(1'b1, 12'h008, 32'h103, 1'b0, 0, "CTRL enable both");
+    access(1'b0, 12'h008, 0, 1'b0, 32'h103, "CTRL read");
+    access(1'b1, 12'h020, 32'd50, 1'b1, 0, "LONG_NCS while enabled");
+    access(1'b1, 12'h204, 32'd5, 1'b1, 0, "SHORT_ROOT while enabled");
+    access(1'b1, 12'h008, 32'h002, 1'b0, 0, "CTRL long disable");
+    access(1'b0, 12'h008, 0, 1'b0, 32'h102, "CONFIGURED holds");
+    access(1'b1, 12'h020, 32'd50, 1'b0, 0, "LONG_NCS once disabled");
+    long_idle = 1'b0;
+    access(1'b1, 12'h020, 32'd60, 1'b1, 0, "LONG_NCS while not idle");
+    access(1'b0, 12'h00c, 0, 1'b0, 32'h2, "FMT_STATUS not idle");
+    long_idle = 1'b1;
+    access(1'b0, 12'h020, 0, 1'b0, 32'd50, "LONG_NCS kept");
+
+    // Sticky count errors
+    @(negedge clk);
+    long_count_error = 1'b1;
+    @(negedge clk);
+    long_count_error = 1'b0;
+    access(1'b0, 12'h00c, 0, 1'b0, 32'h13, "FMT_STATUS long count error");
+    access(1'b1, 12'h00c, 32'h10, 1'b0, 0, "FMT_STATUS clear");
+    access(1'b0, 12'h00c, 0, 1'b0, 32'h3, "FMT_STATUS cleared");
+
+    // Busy counter
+    access(1'b1, 12'h010, 32'd0, 1'b0, 0, "BUSY_COUNT clear");
+    @(negedge clk);
+    tail_busy = 1'b1;
+    repeat (70000) @(negedge clk);
+    tail_busy = 1'b0;
+    access(1'b0, 12'h010, 0, 1'b0, 32'd70000, "BUSY_COUNT across the half boundary");
+
+    // Core reset between transfers
+    fork
+      core_reset_pulse(64);
+    join_none
+    repeat (5) @(negedge hclk);
+    access(1'b0, 12'h004, 0, 1'b0, 32'h3, "STATUS during core reset");
+    access(1'b0, 12'h008, 0, 1'b1, 0, "core register during core reset");
+    wait fork;
+    wait_core_ready();
+    access(1'b0, 12'h004, 0, 1'b0, 32'h2, "STATUS sticky after core reset");
+    access(1'b0, 12'h008, 0, 1'b0, 32'h0, "CTRL cleared by core reset");
+    access(1'b0, 12'h020, 0, 1'b0, 32'h0, "LONG_NCS cleared by core reset");
+    access(1'b1, 12'h004, 32'h2, 1'b0, 0, "STATUS clear");
+
+    // Core reset during a root search
+    index = queued;
+    push(1'b1, 12'h104, 32'd838);
+    repeat (60) @(negedge clk);
+    core_reset_pulse(16);
+    wait_all();
+    expect_result(index, 1'b1, 0, "root write cut by a core reset");
+    wait_core_ready();
+    access(1'b0, 12'h104, 0, 1'b0, 32'h0, "root list cleared");
+    access(1'b1, 12'h104, 32'd2, 1'b0, 0, "root write after core reset");
+    access(1'b0, 12'h104, 0, 1'b0, {6'd0, 10'd420, 16'd2}, "root after core reset");
+
+    // AHB reset during a root search, then a read in the first cycle after it
+    push(1'b1, 12'h108, 32'd838);
+    repeat (40) @(negedge hclk);
+    ahb_reset_pulse();
+    if (ahb_hreadyout !== 1'b1) begin
+      $display("ERROR HREADYOUT low after an AHB reset");
+      errors++;
+    end
+    access(1'b0, 12'h104, 0, 1'b0, {6'd0, 10'd420, 16'd2}, "first read after an AHB reset");
+    access(1'b0, 12'h108, 0, 1'b0, {6'd0, 10'd838, 16'd838}, "write cut by an AHB reset completes in the core");
+    access(1'b0, 12'h004, 0, 1'b0, 32'h0, "STATUS after an AHB reset");
+
+    // AHB reset just after a request is raised
+    for (int delay = 0; delay < 6; delay++) begin
+      push(1'b1, 12'h10c, 32'(delay + 3));
+      repeat (1 + delay) @(posedge hclk);
+      #1;
+      ahb_reset_pulse();
+      access(1'b0, 12'h104, 0, 1'b0, {6'd0, 10'd420, 16'd2}, "read after a reset close to a request");
+    end
+
+    repeat (10) @(negedge hclk);
+    if (errors == 0)
+      $display("TEST PASS");
+    else
+      $display("TEST FAIL %0d errors", errors);
+    $finish;
+  end
+
+  initial begin
+    #2000000;
+    $display("TEST FAIL watchdog");
+    $finish;
+  end
+
+endmodule
