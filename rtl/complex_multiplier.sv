@@ -29,10 +29,10 @@ module complex_multiplier (
 
   assign x_i      = x[15:0];
   assign x_q      = x[31:16];
-  assign w_i_high = bypass ? 9'sd128 : {w_i[15], w_i[15:8]};
-  assign w_i_low  = bypass ? 9'sd0 : {1'b0, w_i[7:0]};
-  assign w_q_high = bypass ? 9'sd0 : {w_q[15], w_q[15:8]};
-  assign w_q_low  = bypass ? 9'sd0 : {1'b0, w_q[7:0]};
+  assign w_i_high = {w_i[15], w_i[15:8]};
+  assign w_i_low  = {1'b0, w_i[7:0]};
+  assign w_q_high = {w_q[15], w_q[15:8]};
+  assign w_q_low  = {1'b0, w_q[7:0]};
 
   logic signed [23:0] product_ii_high;
   logic signed [23:0] product_ii_low;
@@ -43,15 +43,18 @@ module complex_multiplier (
   logic signed [23:0] product_qi_high;
   logic signed [23:0] product_qi_low;
 
+  // The bypass selects after the multiplies, so its wide fanout is
+  // buffered alongside them rather than ahead of them. x * 128 in the
+  // high products stands for x * 32768.
   always_ff @(posedge clk) begin
-    product_ii_high <= x_i * w_i_high;
-    product_ii_low  <= x_i * w_i_low;
-    product_qq_high <= x_q * w_q_high;
-    product_qq_low  <= x_q * w_q_low;
-    product_iq_high <= x_i * w_q_high;
-    product_iq_low  <= x_i * w_q_low;
-    product_qi_high <= x_q * w_i_high;
-    product_qi_low  <= x_q * w_i_low;
+    product_ii_high <= bypass ? 24'(x_i) <<< 7 : x_i * w_i_high;
+    product_ii_low  <= bypass ? 24'sd0 : x_i * w_i_low;
+    product_qq_high <= bypass ? 24'sd0 : x_q * w_q_high;
+    product_qq_low  <= bypass ? 24'sd0 : x_q * w_q_low;
+    product_iq_high <= bypass ? 24'sd0 : x_i * w_q_high;
+    product_iq_low  <= bypass ? 24'sd0 : x_i * w_q_low;
+    product_qi_high <= bypass ? 24'(x_q) <<< 7 : x_q * w_i_high;
+    product_qi_low  <= bypass ? 24'sd0 : x_q * w_i_low;
   end
 
   // ------------------------------------------------------------

@@ -63,7 +63,6 @@ module peak_detector #(
   logic [2:0]  queue_count;
   logic        queue_push;
   logic        queue_pop;
-  logic        clearing;
   logic [14:0] head;
   logic [7:0]  head_occasion;
   logic [3:0]  head_slot;
@@ -71,7 +70,7 @@ module peak_detector #(
   logic        head_dropped;
   logic        head_buffer;
 
-  assign descriptor_ready = !rst && !clearing && queue_count != 3'd4;
+  assign descriptor_ready = !rst && queue_count != 3'd4;
   assign queue_push       = descriptor_valid && descriptor_ready;
   assign head             = queue[queue_read];
   assign head_occasion    = head[14:7];
@@ -452,7 +451,6 @@ module peak_detector #(
                                max_advance, max_power};
     assign pipeline_empty   = flight_valid == '0 && !m2_valid && !final_pending;
     assign flight_busy      = !pipeline_empty;
-    assign clearing         = 1'b0;
     assign done_set         = {limit_written && limit_buffer, limit_written && !limit_buffer};
 
   end
@@ -469,7 +467,6 @@ module peak_detector #(
     // Window entry {t, TA, P} in the low 53 bits of a word. A cleared
     // entry holds P = 0 at t = 255, which every point of the window
     // replaces or equals exactly.
-    localparam int          ENTRY_WIDTH = 53;
     localparam logic [52:0] CLEAR_ENTRY = {8'hFF, 13'd0, 32'd0};
 
     assign read_enable = 1'b0;
@@ -529,26 +526,36 @@ module peak_detector #(
     // Clear after reset
     // ------------------------------------------------------------
 
-    // Macro contents are unknown after reset, so both sets are
-    // written with cleared entries before the first descriptor is
-    // taken. From then on the window tests clear what they read.
+    // Macro contents are unknown after reset. Both sets are written
+    // with cleared entries when the first root descriptor arrives,
+    // over 700 cycles before its first fourth-pass point, and from
+    // then on the window tests clear what they read. A clear right
+    // after reset would keep the format busy, so a configuration
+    // write in that time would answer ERROR.
     logic [6:0] clear_count;
+    logic       clearing;
+    logic       sets_cleared;
 
     assign clearing = !clear_count[6];
 
     always_ff @(posedge clk) begin
-      if (rst)
-        clear_count <= 7'd0;
-      else if (clearing)
+      if (rst) begin
+        clear_count  <= 7'd64;
+        sets_cleared <= 1'b0;
+      end else if (queue_push && !descriptor_dropped && !sets_cleared) begin
+        clear_count  <= 7'd0;
+        sets_cleared <= 1'b1;
+      end else if (clearing) begin
         clear_count <= clear_count + 7'd1;
+      end
     end
 
     // ------------------------------------------------------------
     // Fill stage S0: read request
     // ------------------------------------------------------------
 
-    // A point reads its window entry here and writes the new maximum
-    // in S4. The point three cycles ahead writes the same entry in
+    // A point reads its window entry here and writes a new maximum in
+    // S4. A point three cycles ahead on the same entry may write it in
     // the cycle of this read, which the macro does not allow, so the
     // read is dropped and S3 takes that point's result instead.
     logic        s0_valid;
@@ -614,9 +621,6 @@ module peak_detector #(
 
     logic [63:0] memory_read_data [2];
 
-    // Result k of the chain below belongs to the point k cycles
-    // ahead. The nearest one of the same entry wins, because it
-    // already includes the older ones.
     always_ff @(posedge clk) begin
       s1_set     <= s0_set;
       s1_index   <= s0_index;
@@ -638,7 +642,7 @@ module peak_detector #(
       s3_power   <= s2_power;
       s3_advance <= s2_advance;
       if (s2_read)
-        s3_entry <= memory_read_data[s2_set][ENTRY_WIDTH-1:0];
+        s3_entry <= memory_read_data[s2_set][52:0];
       s3_hit_1   <= s3_valid && s3_set == s2_set && s3_index == s2_index;
       s3_hit_2   <= result_valid[1] && result_set[1] == s2_set && result_index[1] == s2_index;
       s3_hit_3   <= result_valid[2] && result_set[2] == s2_set && result_index[2] == s2_index;
@@ -648,7 +652,9 @@ module peak_detector #(
     // Fill stage S3: compare and new maximum
     // ------------------------------------------------------------
 
-    // Ties go to the lower t
+    // Result k belongs to the point k cycles ahead, whose write this
+    // read has missed. The nearest one on the same entry wins, because
+    // it already includes the older ones. Ties go to the lower t.
     assign s3_old    = s3_hit_1 ? result_entry[1]
                      : s3_hit_2 ? result_entry[2]
                      : s3_hit_3 ? result_entry[3]
@@ -824,7 +830,7 @@ module peak_detector #(
 
       assign fill_read  = s0_read && s0_set == 1'(h);
       assign test_read  = test_issue && root_buffer == 1'(h);
-      assign fill_write = s3_valid && s3_set == 1'(h);
+      assign fill_write = s3_valid && s3_beats && s3_set == 1'(h);
       assign test_clear = test_1_valid && root_buffer == 1'(h);
 
       always_ff @(posedge clk) begin

@@ -14,7 +14,6 @@ module back_end_tb;
   localparam int EVENT_SETTINGS = 2;
   localparam int EVENT_RESET    = 3;
   localparam int NO_CYCLE       = -1;
-  localparam int CLEAR_CYCLES   = 64;
   localparam int FLAG_BLOCKED_FILL = 1;
 
   logic clk = 1'b0;
@@ -445,27 +444,16 @@ module back_end_tb;
     in_frame_start = 1'b0;
   endtask
 
-  // The short detector clears both window sets after reset and takes
-  // no descriptor meanwhile
+  // Both detectors must be idle in the first cycle after reset, so
+  // that the format status allows configuration at once
   task automatic release_reset();
-    int wait_cycles;
-    @(negedge clk);
     rst = 1'b0;
-    wait_cycles = 0;
-    while (!descriptor_ready[1] && wait_cycles < 1000) begin
-      if (!detector_busy[1]) begin
-        $display("ERROR cycle %0d: short detector not busy while it clears", cycle);
-        errors++;
-      end
-      @(negedge clk);
-      wait_cycles++;
-    end
-    if (wait_cycles < CLEAR_CYCLES) begin
-      $display("ERROR cycle %0d: short detector took descriptors %0d cycles after reset", cycle, wait_cycles);
+    @(negedge clk);
+    if (detector_busy[0] || detector_busy[1]) begin
+      $display("ERROR cycle %0d: detector busy in the first cycle after reset", cycle);
       errors++;
     end
-    $display("short detector ready %0d cycles after reset", wait_cycles);
-    repeat (3) @(negedge clk);
+    repeat (2) @(negedge clk);
   endtask
 
   task automatic wait_idle();
