@@ -7,6 +7,7 @@ module ingest #(
 ) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         port_rst,
   input  logic         enable,
 
   input  logic         in_valid,
@@ -162,7 +163,7 @@ module ingest #(
   // free for another occasion. A new occasion needs the enable, and a
   // one-beat occasion is followed by one cycle of low ready.
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst || port_rst)
       in_ready <= 1'b0;
     else if (accept)
       in_ready <= ~in_last | (enable & resources & ~starting);

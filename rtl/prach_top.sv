@@ -65,11 +65,13 @@ module prach_top (
   // Core reset
   // ------------------------------------------------------------
 
+  logic port_rst;
   logic rst;
 
   reset_sync core_reset (
     .clk         (clk),
     .rst_n_async (rst_n),
+    .port_rst    (port_rst),
     .rst         (rst)
   );
 
@@ -278,6 +280,7 @@ module prach_top (
   ) long_ingest (
     .clk                  (clk),
     .rst                  (rst),
+    .port_rst             (port_rst),
     .enable               (long_enable),
     .in_valid             (in_l_valid),
     .in_last              (in_l_last),
@@ -304,6 +307,7 @@ module prach_top (
   ) short_ingest (
     .clk                  (clk),
     .rst                  (rst),
+    .port_rst             (port_rst),
     .enable               (short_enable),
     .in_valid             (in_s_valid),
     .in_last              (in_s_last),
@@ -655,6 +659,7 @@ module prach_top (
   report_fifo reports (
     .clk          (clk_detector),
     .rst          (rst),
+    .port_rst     (port_rst),
     .long_valid   (long_rec_valid),
     .long_data    (long_rec_data),
     .long_ready   (long_rec_ready),

@@ -9,6 +9,7 @@
 module report_fifo (
   input  logic        clk,
   input  logic        rst,
+  input  logic        port_rst,
 
   input  logic        long_valid,
   output logic        long_ready,
@@ -80,6 +81,8 @@ module report_fifo (
     if (rst) begin
       rpt_valid <= 1'b0;
       rpt_data  <= 64'd0;
+    end else if (port_rst) begin
+      rpt_valid <= 1'b0;
     end else if (load) begin
       rpt_valid <= count != 5'd0;
       if (count != 5'd0)

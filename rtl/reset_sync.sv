@@ -5,20 +5,25 @@
 module reset_sync (
   input  logic clk,
   input  logic rst_n_async,
+  output logic port_rst,
   output logic rst
 );
 
-  // Both stages sample the pin without a reset of their own, so
-  // the output asserts two edges after rst_n falls and releases
-  // two edges after it rises.
+  // The stages sample the pin without a reset of their own. port_rst
+  // asserts two edges after rst_n falls and rst one edge later, so the
+  // port flops drop ready and valid before the logic behind them is
+  // in reset and no transfer is taken by logic in reset.
   logic meta;
   logic held;
+  logic late;
 
   always_ff @(posedge clk) begin
     meta <= rst_n_async;
     held <= meta;
+    late <= held;
   end
 
-  assign rst = ~held;
+  assign port_rst = ~held;
+  assign rst      = ~late;
 
 endmodule

@@ -196,6 +196,7 @@ module back_end_tb;
   report_fifo report_fifo (
     .clk         (clk),
     .rst         (rst),
+    .port_rst    (rst),
     .long_valid  (record_valid[0]),
     .long_ready  (record_ready[0]),
     .long_data   (record_data[0]),

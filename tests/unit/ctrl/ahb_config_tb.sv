@@ -65,6 +65,7 @@ module ahb_config_tb;
   reset_sync core_reset (
     .clk         (clk),
     .rst_n_async (rst_n),
+    .port_rst    (),
     .rst         (rst)
   );
 

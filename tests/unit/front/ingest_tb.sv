@@ -53,6 +53,7 @@ module ingest_check #(
   ) dut (
     .clk                  (clk),
     .rst                  (rst),
+    .port_rst             (rst),
     .enable               (enable),
     .in_valid             (in_valid),
     .in_last              (in_last),
