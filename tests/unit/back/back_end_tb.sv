@@ -6,14 +6,14 @@
 
 module back_end_tb;
 
-  localparam int MAX_WORDS    = 200000;
-  localparam int MAX_RECORDS  = 4096;
-  localparam int MAX_PROFILE  = 40000;
-  localparam int MAX_CYCLES   = 400000;
-  localparam int EVENT_ROOT     = 0;
-  localparam int EVENT_SETTINGS = 2;
-  localparam int EVENT_RESET    = 3;
-  localparam int NO_CYCLE       = -1;
+  localparam int MAX_WORDS         = 200000;
+  localparam int MAX_RECORDS       = 4096;
+  localparam int MAX_PROFILE       = 40000;
+  localparam int MAX_CYCLES        = 400000;
+  localparam int EVENT_ROOT        = 0;
+  localparam int EVENT_SETTINGS    = 2;
+  localparam int EVENT_RESET       = 3;
+  localparam int NO_CYCLE          = -1;
   localparam int FLAG_BLOCKED_FILL = 1;
 
   logic clk = 1'b0;

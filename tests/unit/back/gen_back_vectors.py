@@ -416,6 +416,9 @@ def case_forwarding():
     # Ncs 46, NWIN 3: stream distances 1 and 3 occur only in window 2,
     # distance 2 only in windows 0 and 1. A pair whose first point
     # wins exposes a later point that compared against a stale entry.
+    # The second point of a distance-3 pair has no read of its own, so
+    # those pairs are the largest values of their root, above any
+    # entry that a missing forward could leave in the compare.
     long_config = pm.FormatConfig(pm.LONG, 279, 3, 16)
     short_config = pm.FormatConfig(pm.SHORT, 46, 3, 0)
     s = Scenario("forwarding", long_config, short_config, 97)
@@ -430,7 +433,8 @@ def case_forwarding():
         root = s.root(pm.SHORT, noise=NOISE)
         used = set()
         for distance, winner, lower_first in plan:
-            power = int(s.rng.integers(10000000, 100000000))
+            low = 200000000 if distance == 3 else 10000000
+            power = int(s.rng.integers(low, low + 90000000))
             powers = {"first": (power, power - 1), "tie": (power, power), "second": (power - 1, power)}[winner]
             v, first, second = plant_pair(root, short_config, s.rng, distance, powers, lower_first, used)
             s.notes.append(f"short root {k}: window {v}, distance {distance}, "
