@@ -269,6 +269,8 @@ class FormatConfig:
             raise ValueError("THR outside 8 bits")
         if not 1 <= len(self.roots) <= 16:
             raise ValueError("root list length outside 1..16")
+        if len(self.roots) * self.nwin > 256:
+            raise ValueError("preamble indices exceed 8 bits")
         for u in self.roots:
             modular_inverse(u, self.n)
 

@@ -62,8 +62,12 @@ module config_regs (
 
   // Product and root checks are registered one stage ahead of the
   // validity flags; the handshake leaves many cycles between writes.
+  // The preamble index is 8 bits, so a list may hold at most 256
+  // windows in all.
   logic [15:0] long_product;
   logic [15:0] short_product;
+  logic [11:0] long_indices;
+  logic [11:0] short_indices;
   logic [15:0] long_root_set;
   logic [15:0] short_root_set;
   logic        long_valid;
@@ -73,6 +77,8 @@ module config_regs (
     if (rst) begin
       long_product   <= '0;
       short_product  <= '0;
+      long_indices   <= '0;
+      short_indices  <= '0;
       long_root_set  <= '0;
       short_root_set <= '0;
       long_valid     <= 1'b0;
@@ -80,14 +86,16 @@ module config_regs (
     end else begin
       long_product  <= long_ncs * long_nwin;
       short_product <= short_ncs * short_nwin;
+      long_indices  <= long_list_len * long_nwin;
+      short_indices <= short_list_len * short_nwin;
       for (int slot = 0; slot < 16; slot++) begin
         long_root_set[slot]  <= (long_roots[slot] != '0) || (5'(slot) >= long_list_len);
         short_root_set[slot] <= (short_roots[slot] != '0) || (5'(slot) >= short_list_len);
       end
       long_valid  <= (long_ncs != '0) && (long_nwin != '0) && (long_list_len != '0)
-                  && (long_product <= 16'(LONG_N)) && (&long_root_set);
+                  && (long_product <= 16'(LONG_N)) && (long_indices <= 12'd256) && (&long_root_set);
       short_valid <= (short_ncs != '0) && (short_nwin != '0) && (short_list_len != '0)
-                  && (short_product <= 16'(SHORT_N)) && (&short_root_set);
+                  && (short_product <= 16'(SHORT_N)) && (short_indices <= 12'd256) && (&short_root_set);
     end
   end
 
