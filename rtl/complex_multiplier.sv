@@ -18,77 +18,92 @@ module complex_multiplier (
   // Stage 1: partial products
   // ------------------------------------------------------------
 
-  // Each twiddle is split into a signed high byte and an unsigned low
-  // byte, so a stage holds a 16x9 multiply and never a 16x16 one.
+  // Each twiddle is split into a signed high part (bits 15:10) and two
+  // unsigned five-bit parts, so a stage holds a 16x6 multiply at most.
   logic signed [15:0] x_i;
   logic signed [15:0] x_q;
-  logic signed [8:0]  w_i_high;
-  logic signed [8:0]  w_i_low;
-  logic signed [8:0]  w_q_high;
-  logic signed [8:0]  w_q_low;
+  logic signed [5:0]  w_i_high;
+  logic signed [5:0]  w_i_middle;
+  logic signed [5:0]  w_i_low;
+  logic signed [5:0]  w_q_high;
+  logic signed [5:0]  w_q_middle;
+  logic signed [5:0]  w_q_low;
 
-  assign x_i      = x[15:0];
-  assign x_q      = x[31:16];
-  assign w_i_high = {w_i[15], w_i[15:8]};
-  assign w_i_low  = {1'b0, w_i[7:0]};
-  assign w_q_high = {w_q[15], w_q[15:8]};
-  assign w_q_low  = {1'b0, w_q[7:0]};
+  assign x_i        = x[15:0];
+  assign x_q        = x[31:16];
+  assign w_i_high   = w_i[15:10];
+  assign w_i_middle = {1'b0, w_i[9:5]};
+  assign w_i_low    = {1'b0, w_i[4:0]};
+  assign w_q_high   = w_q[15:10];
+  assign w_q_middle = {1'b0, w_q[9:5]};
+  assign w_q_low    = {1'b0, w_q[4:0]};
 
-  logic signed [23:0] product_ii_high;
-  logic signed [23:0] product_ii_low;
-  logic signed [23:0] product_qq_high;
-  logic signed [23:0] product_qq_low;
-  logic signed [23:0] product_iq_high;
-  logic signed [23:0] product_iq_low;
-  logic signed [23:0] product_qi_high;
-  logic signed [23:0] product_qi_low;
+  logic signed [21:0] product_ii_high;
+  logic signed [21:0] product_ii_middle;
+  logic signed [21:0] product_ii_low;
+  logic signed [21:0] product_qq_high;
+  logic signed [21:0] product_qq_middle;
+  logic signed [21:0] product_qq_low;
+  logic signed [21:0] product_iq_high;
+  logic signed [21:0] product_iq_middle;
+  logic signed [21:0] product_iq_low;
+  logic signed [21:0] product_qi_high;
+  logic signed [21:0] product_qi_middle;
+  logic signed [21:0] product_qi_low;
 
   // The bypass selects after the multiplies, so its wide fanout is
-  // buffered alongside them rather than ahead of them. x * 128 in the
+  // buffered alongside them rather than ahead of them. x * 32 in the
   // high products stands for x * 32768.
   always_ff @(posedge clk) begin
-    product_ii_high <= bypass ? 24'(x_i) <<< 7 : x_i * w_i_high;
-    product_ii_low  <= bypass ? 24'sd0 : x_i * w_i_low;
-    product_qq_high <= bypass ? 24'sd0 : x_q * w_q_high;
-    product_qq_low  <= bypass ? 24'sd0 : x_q * w_q_low;
-    product_iq_high <= bypass ? 24'sd0 : x_i * w_q_high;
-    product_iq_low  <= bypass ? 24'sd0 : x_i * w_q_low;
-    product_qi_high <= bypass ? 24'(x_q) <<< 7 : x_q * w_i_high;
-    product_qi_low  <= bypass ? 24'sd0 : x_q * w_i_low;
+    product_ii_high   <= bypass ? 22'(x_i) <<< 5 : x_i * w_i_high;
+    product_ii_middle <= bypass ? 22'sd0 : x_i * w_i_middle;
+    product_ii_low    <= bypass ? 22'sd0 : x_i * w_i_low;
+    product_qq_high   <= bypass ? 22'sd0 : x_q * w_q_high;
+    product_qq_middle <= bypass ? 22'sd0 : x_q * w_q_middle;
+    product_qq_low    <= bypass ? 22'sd0 : x_q * w_q_low;
+    product_iq_high   <= bypass ? 22'sd0 : x_i * w_q_high;
+    product_iq_middle <= bypass ? 22'sd0 : x_i * w_q_middle;
+    product_iq_low    <= bypass ? 22'sd0 : x_i * w_q_low;
+    product_qi_high   <= bypass ? 22'(x_q) <<< 5 : x_q * w_i_high;
+    product_qi_middle <= bypass ? 22'sd0 : x_q * w_i_middle;
+    product_qi_low    <= bypass ? 22'sd0 : x_q * w_i_low;
   end
 
   // ------------------------------------------------------------
-  // Stage 2: pair sums, rounding constant
+  // Stage 2: high differences, exact low sums with rounding
   // ------------------------------------------------------------
 
-  logic signed [24:0] real_high;
-  logic signed [24:0] real_low;
-  logic signed [24:0] imaginary_high;
-  logic signed [24:0] imaginary_low;
+  logic signed [22:0] real_high;
+  logic signed [28:0] real_low;
+  logic signed [22:0] imaginary_high;
+  logic signed [28:0] imaginary_low;
 
   always_ff @(posedge clk) begin
-    real_high      <= 25'(product_ii_high) - 25'(product_qq_high);
-    real_low       <= 25'(product_ii_low) - 25'(product_qq_low) + 25'sd16384;
-    imaginary_high <= 25'(product_iq_high) + 25'(product_qi_high);
-    imaginary_low  <= 25'(product_iq_low) + 25'(product_qi_low) + 25'sd16384;
+    real_high      <= 23'(product_ii_high) - 23'(product_qq_high);
+    real_low       <= (29'(product_ii_middle) <<< 5) - (29'(product_qq_middle) <<< 5)
+                    + 29'(product_ii_low) - 29'(product_qq_low) + 29'sd16384;
+    imaginary_high <= 23'(product_iq_high) + 23'(product_qi_high);
+    imaginary_low  <= (29'(product_iq_middle) <<< 5) + (29'(product_qi_middle) <<< 5)
+                    + 29'(product_iq_low) + 29'(product_qi_low) + 29'sd16384;
   end
 
   // ------------------------------------------------------------
   // Stage 3: final sum and saturation
   // ------------------------------------------------------------
 
-  // Bits 7:0 of the low sum never carry into bit 15 and onwards once
-  // added to the high sum shifted by 8, so only bits 32:8 are added.
-  logic signed [24:0] real_top;
-  logic signed [24:0] imaginary_top;
+  // floor((high * 2^10 + low) / 2^15) equals floor((high +
+  // floor(low / 2^10)) / 2^5), so the low sum's bits 9:0 are dropped
+  // exactly. The top sum has 24 bits, and bits 20:5 are the result.
+  logic signed [23:0] real_top;
+  logic signed [23:0] imaginary_top;
   logic [15:0]        real_saturated;
   logic [15:0]        imaginary_saturated;
 
-  assign real_top      = real_high + (real_low >>> 8);
-  assign imaginary_top = imaginary_high + (imaginary_low >>> 8);
+  assign real_top      = 24'(real_high) + 24'(real_low >>> 10);
+  assign imaginary_top = 24'(imaginary_high) + 24'(imaginary_low >>> 10);
 
-  assign real_saturated      = (real_top[24:22] == 3'b000 || real_top[24:22] == 3'b111) ? real_top[22:7] : {real_top[24], {15{!real_top[24]}}};
-  assign imaginary_saturated = (imaginary_top[24:22] == 3'b000 || imaginary_top[24:22] == 3'b111) ? imaginary_top[22:7] : {imaginary_top[24], {15{!imaginary_top[24]}}};
+  assign real_saturated      = (real_top[23:20] == 4'b0000 || real_top[23:20] == 4'b1111) ? real_top[20:5] : {real_top[23], {15{!real_top[23]}}};
+  assign imaginary_saturated = (imaginary_top[23:20] == 4'b0000 || imaginary_top[23:20] == 4'b1111) ? imaginary_top[20:5] : {imaginary_top[23], {15{!imaginary_top[23]}}};
 
   always_ff @(posedge clk) begin
     y <= {imaginary_saturated, real_saturated};
