@@ -1,0 +1,93 @@
+#!/usr/bin/env python3
+# ==============================================================
+# stage_stamps.py  Reuse flow stages whose inputs are unchanged
+# ==============================================================
+
+"""Keep or drop flow results by the content of their inputs.
+
+The flow's own make compares dates, and a fresh checkout dates every
+source anew. Before the flow runs, 'check' keeps a stage whose inputs
+hash to its stamp (its results are touched in stage order, so make
+sees them as current) and drops it and every later stage otherwise.
+After the flow, 'record' writes a stamp for each stage that exists.
+"""
+
+import glob
+import hashlib
+import os
+import sys
+import time
+
+STAGES = [
+    ("synth",
+     ["rtl/*.sv", "flow/config.mk", "flow/scan_swap.tcl", "constraints/prach_flow.sdc",
+      "scripts/setup_platform.sh"],
+     ["1_1_yosys_canonicalize.rtlil", "1_2_yosys.v", "1_2_yosys.sdc", "1_synth.odb",
+      "1_synth.sdc"]),
+    ("floorplan",
+     ["flow/floorplan.tcl", "flow/macro_place.tcl", "flow/pdn.tcl"],
+     ["2_1_floorplan.odb", "2_1_floorplan.sdc", "2_2_floorplan_macro.odb",
+      "2_3_floorplan_tapcell.odb", "2_4_floorplan_pdn.odb", "2_floorplan.odb",
+      "2_floorplan.sdc"]),
+    ("place",
+     ["flow/pins.tcl", "flow/scan_stitch.tcl"],
+     ["3_1_place_gp_skip_io.odb", "3_2_place_iop.odb", "3_3_place_gp.odb",
+      "3_4_place_resized.odb", "3_5_place_dp.odb", "3_place.odb", "3_place.sdc"]),
+]
+
+
+def digest(patterns, running):
+    for pattern in patterns:
+        for path in sorted(glob.glob(pattern)):
+            running.update(path.encode())
+            with open(path, "rb") as stream:
+                running.update(stream.read())
+    return running.hexdigest()
+
+
+def check(results):
+    running = hashlib.sha256()
+    keep = True
+    moment = time.time()
+    for name, inputs, outputs in STAGES:
+        stamp_path = os.path.join(results, f".stamp_{name}")
+        current = digest(inputs, running)
+        present = all(os.path.exists(os.path.join(results, item)) for item in outputs)
+        recorded = open(stamp_path).read().strip() if os.path.exists(stamp_path) else ""
+        if keep and present and recorded == current:
+            for item in outputs:
+                moment += 1.0
+                os.utime(os.path.join(results, item), (moment, moment))
+            print(f"stage_stamps: {name} kept, inputs unchanged")
+            continue
+        if keep:
+            print(f"stage_stamps: {name} and later stages run again")
+        keep = False
+        for item in outputs + [f".stamp_{name}"]:
+            path = os.path.join(results, item)
+            if os.path.exists(path):
+                os.remove(path)
+
+
+def record(results):
+    running = hashlib.sha256()
+    for name, inputs, outputs in STAGES:
+        current = digest(inputs, running)
+        if all(os.path.exists(os.path.join(results, item)) for item in outputs):
+            with open(os.path.join(results, f".stamp_{name}"), "w") as stream:
+                stream.write(current + "\n")
+
+
+def main():
+    if len(sys.argv) != 3 or sys.argv[1] not in ("check", "record"):
+        sys.exit("usage: stage_stamps.py check|record RESULTS_DIR")
+    results = sys.argv[2]
+    os.makedirs(results, exist_ok=True)
+    if sys.argv[1] == "check":
+        check(results)
+    else:
+        record(results)
+
+
+if __name__ == "__main__":
+    main()
