@@ -6,12 +6,14 @@
 Terek-PRACH Design Review
 =========================
 
-Before design work the plan was reviewed against the requirements by
-working concrete cases through it and recomputing its budgets. Only faults
-shown by a failing case were kept. The first review gave R1 to R12, and a
-second review of the plan gave R13 to R17. A blocking fault stops the block
-from working or signing off, a serious one misses a requirement in some
-case, and a minor one is a wrong figure or rule that fails nothing alone.
+Before design work the plan was reviewed against the requirements by working
+concrete cases through it and recomputing its budgets. Only faults shown by a
+failing case were kept. The first review gave R1 to R12, and a second review
+of the plan gave R13 to R17. R18 covers a later change of the architecture,
+the short window sets moved from flip-flops into macros. A blocking fault
+stops the block from working or signing off, a serious one misses a
+requirement in some case, and a minor one is a wrong figure or rule that fails
+nothing alone.
 
 The findings are listed below.
 
@@ -44,7 +46,7 @@ The findings are listed below.
        pop directly. ``ahb_hsel``, ``ahb_htrans`` and ``ahb_hready`` drive
        the ``ahb_hreadyout`` flip-flop directly. Outputs still come from
        flip-flops.
-     - backpressure run, registers run (back-to-back, IDLE and zero-wait
+     - stall run, registers run (back-to-back, IDLE and zero-wait
        transfers)
    * - R3
      - A profile word holding 5 is rewritten with 8 and reads 13, because
@@ -61,8 +63,9 @@ The findings are listed below.
        short-profile port with the second root's first pass, and the first
        occasion's last report leaves at about cycle 1,580.
      - serious
-     - The short detector keeps window maxima in registers during the
-       fourth pass and never reads the macro. Derived latency 1,386 cycles.
+     - The short detector keeps window maxima in its own window sets during
+       the fourth pass and never reads the profile macro. Derived latency
+       1,396 cycles at NWIN = 64, measured 1,340 at NWIN = 8.
      - latency run, alone (prints the figure) and with a following occasion
        (asserts the bound)
    * - R5
@@ -71,7 +74,7 @@ The findings are listed below.
      - serious
      - The inverse is found when the list entry is written and is stored
        beside the root.
-     - latency run with root 138, lists run
+     - latency run with root 138, registers run
    * - R6
      - A long root followed by a short root. The head's pipeline registers
        were left out of its latency, so the long frame's last samples and
@@ -114,7 +117,7 @@ The findings are listed below.
        are checked against the outline at RTL freeze.
      - first floorplan run, CI floorplan check
    * - R11
-     - 100,000 cells was called the limit. It is the locked planned size,
+     - 100,000 cells was called the limit. It is the specification's planned size,
        and the synthesized netlist may hold 1.5 times that.
      - minor
      - Wording corrected. Cells are counted at the first synthesis with the
@@ -130,14 +133,13 @@ The findings are listed below.
      - shift-mode sign-off, hold at the fast corner
    * - R13
      - ``rpt_ready`` is low while two short roots run back to back. The
-       second root's fourth pass overwrites the window registers of the
+       second root's fourth pass overwrites the window maxima of the
        first before they are tested, and its detections are lost.
      - serious
-     - Two window-register sets, each with its own profile sum. A short
-       root is granted only with a free set. A full FIFO pauses only the
-       window tests and the long scan.
-     - backpressure run with ``rpt_ready`` held low, short peak detector
-       unit test
+     - Two window sets, each with its own profile sum. A short root is
+       granted only with a free set. A full FIFO pauses only the window
+       tests and the long scan.
+     - stall run with ``rpt_ready`` held low, back-end unit testbench
    * - R14
      - Shift-mode sign-off holds ``scan_en`` at 1 by case analysis, so the
        flip-flops behind the root gates are unclocked and their shift
@@ -154,7 +156,7 @@ The findings are listed below.
      - List writes are allowed only while the format is disabled and idle,
        and end in ERROR otherwise. The write completes only after its
        search.
-     - lists run, errors run
+     - registers run
    * - R16
      - A core reset clears the configuration, then an AHB reset clears
        CORE_RESET_SEEN before software reads STATUS. The detector stays
@@ -171,3 +173,18 @@ The findings are listed below.
      - Every received occasion is numbered, and a dropped one sends an end
        record of the dropped type.
      - errors run
+   * - R18
+     - The short detector with its two window sets in flip-flops (64
+       entries each) synthesizes to 34,052 cells (4,823 um2), more than
+       half of the 58,500 cells estimated for the rest of the block, and
+       its area would set a larger outline.
+     - serious
+     - Each window set is one 64x64 1R1W macro (``fakeregfile_64x64``
+       behind ``sram_rf_64x64``). A point reads, compares and writes its
+       window's entry, with forwarding over the three entries in flight.
+       The window tests clear the entries they read, and both macros are
+       swept once after a reset. The short detector is 8,343 cells, and
+       the block holds 24 macros, the release's cap.
+     - back-end unit testbench cases in ``tests/unit/back``, each with
+       ``rpt_ready`` high, toggled, random and held low for a stretch;
+       stall run

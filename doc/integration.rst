@@ -20,8 +20,9 @@ ports, records and registers.
 
 The outline is a 1.6:1 rectangle whose core is derived from the synthesized
 cell area at 52% utilization, with a 2.16 um margin on each side. The
-estimate gives a core of about 212 by 132 um. The outline is fixed at RTL
-freeze.
+estimate made before the RTL gave a core of about 212 by 132 um, and the
+first synthesis's larger cell area makes the core larger. The outline is
+fixed at RTL freeze.
 
 .. TODO-LEAD: measured figure
 
@@ -110,7 +111,7 @@ drop. The chip's grid adds its drop up to the block's pins, so the chip keeps
 that drop within its total limit less 2.5%. The block's figure is analysed
 at the typical corner, with the standard-cell power of the sustained
 workload and 2.0 mW for each 256x64 macro and 1.2 mW for each 1R1W macro at
-full access rate (40.0 mW for the 22 macros).
+full access rate (42.4 mW for the 24 macros).
 
 .. TODO-LEAD: measured figure
 
@@ -137,13 +138,15 @@ with the netlist gives each chain's order and polarity.
 
 The chain count S and the flip-flops per chain are pending.
 
-The block is signed off in two modes. In func, ``scan_en`` is 0. In shift,
-both clocks run at 100 MHz with a 3.0 ns port budget, and the tester holds
-``scan_en`` at 1. The root clock gates take ``scan_en`` as their test
-enable, so gated flip-flops shift too. Capture runs the functional paths
-at the shift frequency, which the func mode's timing covers. Paths between
-the two clock domains pass only through synchronizers and are not timed, so
-test generation masks captures across them.
+The block is signed off in two modes. The func constraints hold ``scan_en`` at
+0. In shift, both clocks run at 100 MHz with a 3.0 ns port budget, and the
+constraints leave ``scan_en`` free, because a clock gate whose test enable is
+held at 1 passes no edge in static timing. The tester holds ``scan_en`` at 1
+while shifting. The root clock gates take ``scan_en`` as their test enable, so
+gated flip-flops shift too. Capture runs the functional paths at the shift
+frequency, which the func mode's timing covers. Paths between the two clock
+domains pass only through synchronizers and are not timed, so test generation
+masks captures across them.
 
 
 7 Hand-off views
@@ -165,7 +168,7 @@ technology set-up script   ``scripts/setup_platform.sh``, which builds the run-t
 =========================  ====================================================================
 
 The kit ships its memory macros as abstracts, with LEF, Liberty and a
-behavioural model but no layout. The block's GDS therefore references the 22
+behavioural model but no layout. The block's GDS therefore references the 24
 macros by name, and the chip's stream-out merges their layout from the
 memory release. The macros' Liberty has only a typical view, so timing
 through them is an estimate, and sign-off derates them by 10%. The project's
@@ -176,15 +179,16 @@ word, serve chip-level simulation better than the kit's.
 8 Memory release
 ================
 
-The block uses three shapes of the new memory release, and none of the
-withdrawn 256x128 single-port shape. The macros are listed below.
+The block uses three shapes of the new memory release, 24 macros in all,
+which is the release's cap, and none of the withdrawn 256x128 single-port
+shape. The macros are listed below.
 
 ======================  =====  ===========================================
 Shape                   Count  Use
 ======================  =====  ===========================================
 ``fakeram_256x64``      17     bin buffers and power-delay profiles
 ``fakeregfile_128x64``  3      IFFT head delay lines
-``fakeregfile_64x64``   2      IFFT tail delay lines
+``fakeregfile_64x64``   4      IFFT tail delay lines, short window sets
 ======================  =====  ===========================================
 
 The technology set-up script builds the run-time platform under ``build/``

@@ -77,17 +77,21 @@ Bits         Antenna    Content
 ----------
 
 A beat is transferred in a cycle in which ``in_x_valid`` and ``in_x_ready``
-are both high (x is ``l`` or ``s``). Bins arrive in ascending subcarrier order, 839 beats for a
-long occasion and 139 for a short one, and ``in_x_last`` marks the last
-beat. An occasion ends at the beat with ``in_x_last`` and the next beat
-starts a new one.
+are both high (x is ``l`` or ``s``). Bins arrive in ascending subcarrier
+order, 839 beats for a long occasion and 139 for a short one, and
+``in_x_last`` marks the last beat. An occasion ends at the beat with
+``in_x_last`` and the next beat starts a new one.
 
 ``in_x_ready`` is high only while the format is enabled, the core is out of
-reset and a bin buffer is free to take the occasion. Once the first beat of
-an occasion is accepted, ready stays high until its last beat. Between
-occasions, ready may be low for as long as the bin buffer is in use. The
-long format holds one occasion, so its port waits until all roots of the
-previous occasion have been read. The short format holds two.
+reset, and a bin buffer and an occasion queue entry are free to take the
+occasion. Ready stays high from the first beat of an occasion to its last.
+It falls in the cycle right after the last beat when no buffer or queue
+entry is free for another occasion, and it is low for one cycle after an
+occasion of one beat. Between occasions, ready may be low for as long as the
+bin buffer is in use. The long format holds one occasion, so its port waits
+until all roots of the previous occasion have been read. The short format
+holds two. ``in_x_valid`` and ``in_x_last`` act on ready in the cycle they
+arrive.
 
 An occasion whose beat count is not exactly N is dropped. Beats past the
 N-th are accepted and discarded until ``in_x_last``, and an early
@@ -116,10 +120,9 @@ Bits       Field       Detection (type 0)              End of occasion         E
 =========  ==========  ==============================  ======================  ==================
 
 Type 3 is never sent. PI, TA, P and M are defined in the Terek-PRACH
-Specification, section 5. PI = slot NWIN + v reaches 1,023 with 16 roots of
-64 windows, and the field keeps its low 8 bits. Software that needs distinct
-indices keeps LIST_LEN NWIN at most 256. The number of detections counts
-all roots of the occasion.
+Specification, section 5. PI = slot NWIN + v fits 8 bits, because a format
+is enabled only with LIST_LEN NWIN at most 256 (section 3.3). The number of
+detections counts all roots of the occasion.
 
 The occasion number is 8 bits per format, starts at 0 after a core reset,
 and wraps. Every occasion received, ending at its ``in_x_last`` beat, takes
@@ -183,9 +186,9 @@ Offset         Name                Domain  Access       Reset
 0x200 + 4i     SHORT_ROOT[i]       clk     RW           0x00000000
 =============  ==================  ======  ===========  ===========
 
-The list index i runs from 0 to 15. RO fields ignore writes. W1C fields
-clear where a 1 is written, W1S fields set where a 1 is written, and WC
-registers clear on any write.
+The list index i runs from 0 to 15. A write to ID, or to a read-only
+field, is ignored and ends OKAY. W1C fields clear where a 1 is written, W1S
+fields set where a 1 is written, and WC registers clear on any write.
 
 3.3 Fields
 ----------
@@ -231,9 +234,16 @@ word, so a set bit above the field makes it out of range. STATUS reads
 CORE_RESET_SEEN as 0 after an AHB reset while the core is out of reset, and
 a read in the cycle after a STATUS write sees the written value.
 
-A format's configuration is valid when NCS, NWIN and LIST_LEN are in range,
-NWIN NCS is at most N, and each of the first LIST_LEN roots is nonzero. The
-reset values of NCS, NWIN, LIST_LEN and the roots are therefore invalid.
+A format's configuration is valid when all of the following hold, and an
+enable bit can be set only for a valid configuration:
+
+* NCS, NWIN and LIST_LEN are in range.
+* NWIN NCS is at most N.
+* LIST_LEN NWIN is at most 256.
+* Each of the first LIST_LEN roots is nonzero.
+
+The reset values of NCS, NWIN, LIST_LEN and the roots are therefore
+invalid.
 
 A format is idle when its ingest holds no partial occasion, its occasion
 queue is empty, and none of its roots is in flight or awaiting its records.
@@ -301,13 +311,15 @@ resource. Each gives the outcome, or states that the order is free.
    * - Case
      - Outcome
    * - Both ingest ports active together
-     - The ports have separate skid buffers, bin buffers and occasion
-       queues, and neither waits for the other. Records of the two formats interleave in
-       a free order, and each format keeps the order of section 2.4.
+     - The ports have separate edge registers, bin buffers and occasion
+       queues, and neither waits for the other. Records of the two formats
+       interleave in a free order, and each format keeps the order of
+       section 2.4.
    * - Long and short roots ready together
-     - Grants alternate between the formats. One source drives the IFFT tail
-       in any cycle. The order of roots between formats is free and the
-       records are the same.
+     - Grants alternate between the formats. The first grant after a reset
+       goes to the long root. One source drives the IFFT tail in any cycle.
+       The order of roots between formats is free and the records are the
+       same.
    * - Long and short records offered to the report FIFO in one cycle
      - Priority alternates between the two inputs. The order between formats
        is free.
@@ -319,10 +331,10 @@ resource. Each gives the outcome, or states that the order is free.
        and no occasion is lost, and the records leave in the order of
        section 2.4 when ``rpt_ready`` returns.
    * - Two short roots back to back while ``rpt_ready`` is low
-     - Each short root is granted only with a free window-register set,
-       each set holding a profile sum. The second root fills the other
-       set, and a third waits until the first set has been tested and its
-       records have entered the FIFO. No detection is lost.
+     - Each short root is granted only with a free window set, each set
+       holding a profile sum. The second root fills the other set, and a
+       third waits until the first set has been tested and its records have
+       entered the FIFO. No detection is lost.
    * - A beat count that disagrees with ``in_x_last``
      - The occasion is dropped. It takes the next occasion number, its
        buffer is released at once, and its end record of type 2 follows the
@@ -376,6 +388,16 @@ resource. Each gives the outcome, or states that the order is free.
 6 Resets
 ========
 
+The core reset passes through a synchronizer of three stages. Counting the
+first ``clk`` edge that samples ``rst_n`` low as edge 1, ``in_l_ready``,
+``in_s_ready`` and ``rpt_valid`` fall at edge 3, and the rest of the core
+enters reset at edge 4. No transfer is therefore taken by logic in reset.
+The core leaves reset three ``clk`` edges after ``rst_n`` rises. The
+``hclk`` domain sees the core reset through a two-stage synchronizer as
+STATUS.CORE_RESET. Core-register transfers end in ERROR whenever CORE_RESET
+is 1, which includes the first ``hclk`` cycles after ``rst_n`` rises, until
+CORE_RESET reads 0.
+
 The outcome of each reset alone, in mid-traffic, and of a transfer in the
 first cycle after each reset ends, is given below.
 
@@ -388,10 +410,10 @@ first cycle after each reset ends, is given below.
    * - Core reset alone, in mid-traffic
      - The core registers, queues, buffer states, the records in the FIFO
        and the configuration are cleared. ``in_l_ready``, ``in_s_ready`` and
-       ``rpt_valid`` are low for the whole reset. A record shown on
-       ``rpt_data`` and not yet taken is withdrawn, and partial and queued
-       occasions are lost without records. Core-register transfers end in
-       ERROR, and STATUS shows CORE_RESET and CORE_RESET_SEEN as 1.
+       ``rpt_valid`` are low from edge 3 to the end of the reset. A record
+       shown on ``rpt_data`` and not yet taken is withdrawn, and partial and
+       queued occasions are lost without records. Core-register transfers
+       end in ERROR, and STATUS shows CORE_RESET and CORE_RESET_SEEN as 1.
    * - First ``clk`` cycle after the core reset ends
      - Both formats are disabled, so ``in_l_ready`` and ``in_s_ready`` stay
        low and no beat is accepted. ``rpt_valid`` stays low. Occasion

@@ -48,10 +48,11 @@ Roots per list                 1 to 16       1 to 16
 
 The block is one flat level, named ``prach``, with top module ``prach_top``.
 The IFFT has one lane (``IFFT_LANES`` = 1). A second lane would double the
-throughput, but it needs its own five delay-line macros, which makes 27
-macros against the memory release's cap of 24. It would also put two
-accesses a cycle on the single-port short-profile macro and on the short bin
-buffer. Two lanes are therefore outside what the memory release allows.
+throughput, but it needs its own five delay-line macros. The block already
+holds 24 macros, the memory release's cap, so it would need 29. It would
+also put two accesses a cycle on the single-port short-profile macro and on
+the short bin buffer. Two lanes are therefore outside what the memory
+release allows.
 
 
 2 Clocks, resets and modes
@@ -81,7 +82,8 @@ No.  Gate                 Loads
 2    short path           short bin buffer, short root generator and correlator
 3    IFFT tail            IFFT tail
 4    accumulator          accumulator and the five profile macros
-5    detectors            both peak detectors, report FIFO
+5    detectors            both peak detectors with the two window-set macros,
+                          report FIFO
 6    configuration        configuration registers
 ===  ===================  =====================================================
 
@@ -99,8 +101,8 @@ All flip-flops use a synchronous reset. The two resets are described below.
 ============  ======  ============================================  ==========================================
 Reset         Active  At the pin                                    Inside
 ============  ======  ============================================  ==========================================
-rst_n         low     asynchronous, at least 16 clk cycles long,    ``reset_sync`` asserts and releases the
-                      with clk running                              core reset two clk edges after the pin
+rst_n         low     asynchronous, at least 16 clk cycles long,    ``reset_sync``, three stages, gives a
+                      with clk running                              port reset and then the core reset
 ahb_hresetn   low     released on an hclk edge as AHB-Lite          synchronous reset of the AHB front end,
                       requires, timed as an hclk input              used directly
 ============  ======  ============================================  ==========================================
@@ -113,9 +115,11 @@ with margin. It also makes a core reset at least 15.1 ns wide, so the
 
 A core reset alone clears the core registers, queues, buffer states and the
 configuration, and holds ``in_l_ready``, ``in_s_ready`` and ``rpt_valid``
-low. AHB accesses to core registers during it end with an ERROR response. An
-AHB reset alone resets only the AHB front end. Processing and reports go on
-with the configuration held in the core domain. The Terek-PRACH Interface,
+low. The port reset drops those three outputs one edge before the rest of
+the core enters reset, so no transfer is taken by logic in reset. AHB
+accesses to core registers during a core reset end with an ERROR response.
+An AHB reset alone resets only the AHB front end. Processing and reports go
+on with the configuration held in the core domain. The Terek-PRACH Interface,
 section 6, gives the outcome at the ports, including a transfer in the first
 cycle after each reset ends.
 
@@ -147,7 +151,7 @@ The signals below cross between the domains. Only the ``sync_2ff`` and
 =====================================  =====  =====  ======================================
 Signal                                 From   To     Scheme
 =====================================  =====  =====  ======================================
-rst_n                                  pin    clk    ``reset_sync``, two stages
+rst_n                                  pin    clk    ``reset_sync``, three stages
 core access request                    hclk   clk    ``sync_2ff``, four-phase handshake
 core access active and done            clk    hclk   ``sync_2ff``
 core reset state                       clk    hclk   ``sync_2ff``, shown in STATUS
@@ -167,7 +171,7 @@ The units below are one module each, in data-flow order.
 =================  ==========================================  ====================================================
 Unit               Module                                      Function
 =================  ==========================================  ====================================================
-Ingest (x2)        ``ingest``                                  skid buffer, beat count, bin-buffer write,
+Ingest (x2)        ``ingest``                                  edge registers, beat count, bin-buffer write,
                                                                occasion queue
 Bin buffers        ``bin_buffer_long``, ``bin_buffer_short``   8 and 4 macros, 128-bit words from two macros each
 Root generator     ``root_gen``                                reference sequence from a root and its modular
@@ -179,8 +183,8 @@ IFFT               ``ifft_head``, ``ifft_tail``,               1,024-point radix
                    ``ifft_stage``, ``twiddle_rom``
 Accumulator        ``accumulator``                             power, four-antenna read-modify-write of the
                                                                profile, profile sum
-Peak detector      ``peak_detector``                           threshold, window maxima, records, short windows
-(x2)                                                           held in registers
+Peak detector      ``peak_detector``                           threshold, window maxima, records, short window
+(x2)                                                           sets in two 64x64 macros
 Report FIFO        ``report_fifo``                             16 records, drives ``rpt_*``
 AHB-Lite           ``ahb_slave``, ``config_regs``              ``hclk`` front end, handshake into ``clk``, root
                                                                lists with their inverses, settings
@@ -202,14 +206,30 @@ one half, and the format and antenna travel with the samples.
 
 The head latency H runs from a frame's first input sample to its first
 output sample. It is the two feedback delays plus the head's pipeline
-registers (R_head)::
+registers, which are one entry register, one register in each of the two
+butterflies and three in the twiddle multiplier::
 
-    H = 512 + 256 + R_head = 768 + 7 = 775 cycles
+    H = 512 + 256 + 1 + 2 + 3 = 774 cycles
 
-.. TODO-LEAD: confirm head register count
+The tail latency is counted the same way from a block's first input sample
+to its first output sample. Its delays are 128 + 64 + ... + 1 = 255 samples,
+and it has one entry register, eight butterfly registers and three
+registers in each of its three twiddle multipliers::
 
-The tail latency, from a block's first input sample to its first output
-sample, is at most 276 cycles (255 of delay and 21 of registers).
+    TAIL_LATENCY = 255 + 1 + 8 + 9 = 273 cycles
+
+The fixed latencies of the pipeline are given below.
+
+=====================  =======  ==================================================
+Unit                   Cycles   From, to
+=====================  =======  ==================================================
+root generator         5        start to the first reference sample
+twiddle ROM            2        angle to registered cosine and sine
+correlator             9        start to the first output sample, root generator
+                                included
+IFFT head (H)          774      first input sample to first output sample
+IFFT tail              273      first input sample of a block to its first output
+=====================  =======  ==================================================
 
 3.3 Scheduling
 --------------
@@ -219,15 +239,17 @@ share. The IFFT arbiter keeps the cycle up to which the tail is committed and
 grants whole roots by these rules.
 
 * A root is ready when its occasion has been received and its profile buffer
-  is free. A short root also needs a free window-register set. The short
-  profile half and the window set are chosen by the same buffer bit.
-* A long root is started so that its first sample enters the head H cycles
-  before its tail slot. A short root is started so that its first sample
-  enters the tail at the end of the committed work. A grant is either back
-  to back with committed work or made while head, tail and correlators are
-  all empty.
-* A granted root runs its four frames without a gap. When both formats hold
-  a ready root, grants alternate between them.
+  is free. A short root also needs a free window set. The short profile half
+  and the window set are chosen by the same buffer bit.
+* A long root is granted exactly H + 9 = 783 cycles before the last
+  committed sample enters the tail, and a short root exactly 9 cycles
+  before it. The root's first sample then enters the tail in the next
+  cycle. A root of either format is also granted when the head, the tail
+  and both correlators are all empty.
+* When both formats have a ready root at a decision point, grants alternate
+  between them. With no earlier grant, as after a reset, the long root is
+  granted first.
+* A granted root runs its four frames without a gap.
 * Only one source drives the tail input in any cycle, which an assertion
   checks. The tail accepts a block only when it is empty or exactly 256m
   cycles after the previous block started (m a positive integer).
@@ -254,8 +276,8 @@ root is aligned the same way. Both formats enter the tail in whole 256-sample
 blocks, which is the alignment the tail needs. The accumulator and the
 detectors keep separate buffers per format.
 
-A ready root does not wait for a profile buffer in the sustained
-workload either. The figures that show this are given below, counted from the last
+A ready root does not wait for a profile buffer in the sustained workload
+either. The figures that show this are given below, counted from the last
 sample of a root entering the tail.
 
 =======================================  ==================  ===========================
@@ -263,7 +285,7 @@ Buffer                                   Free again after    Needed again after
 =======================================  ==================  ===========================
 long profile buffer (tail, accumulator,  about 1,350 cycles  4,096 cycles, less H and
 profile scan)                                                the correlator lead
-short profile half and window set        about 350 cycles    1,024 cycles, less the
+short profile half and window set        about 360 cycles    1,024 cycles, less the
 (tail, accumulator, window tests)                            correlator lead
 =======================================  ==================  ===========================
 
@@ -273,10 +295,11 @@ because the short bin buffers hold two occasions and the short port is kept
 busy.
 
 The tail is therefore busy throughout the steady state. Busy is lost
-only at the start, at most 151 cycles (139 beats, 4 to commit, 8 in the
-correlator), and in the drain after the last tail input, at most about 1,350
-cycles. A workload that offers at least 40,000 tail cycles of work thus
-measures at least 96%.
+only at the start, at most 152 cycles (139 beats, 4 to grant and start, 9 in
+the correlator), and in the drain after the last tail input, at most about
+1,350 cycles. A workload that offers at least 40,000 tail cycles of work thus
+measures at least 96%. The workload run of the sign-off bench check measured
+99.2%.
 
 3.5 Short-occasion latency
 --------------------------
@@ -285,28 +308,37 @@ The short-occasion latency runs from the cycle in which the last beat of a
 short occasion is accepted to the first cycle in which ``rpt_valid`` shows
 that occasion's end record. It is measured with one root in the list, the
 IFFT free and ``rpt_ready`` held high, and must be at most 1,500 cycles. The
-steps below give the derivation. Each figure is a ceiling for its unit.
+steps below give the derivation at NWIN = 64, the largest window count.
 
 =================================================================  ======
 Step                                                               Cycles
 =================================================================  ======
 ingest commit, grant and correlator start                               4
-correlator pipeline (bin read, reference, multiply, rounding)           8
-four frames into the tail                                           1,024
-tail (delays, stage registers, twiddle multipliers, macro reads)      276
-last accumulator pass                                                   5
-window tests (up to 64) and end record                                 66
-report FIFO and output register                                         3
-total                                                               1,386
+correlator, root generator included                                     9
+four frames into the tail, first sample to last                     1,023
+tail, last sample in to last sample out                               273
+last accumulator pass, 64 window tests, end record at the port        87
+total                                                               1,396
 =================================================================  ======
 
-The margin is 114 cycles. The short peak detector takes each final profile
-value as the accumulator produces it in the fourth antenna's pass, keeps each
-window's maximum and position in registers, and tests the windows once the
-pass and its profile sum are complete. It never reads the short-profile
-macro, so a following short occasion, which uses the other profile half and
-the other window set, cannot delay it. A root that is its own inverse (138)
-takes the same time, because its inverse is stored.
+The first four figures are counted from the design. The last was
+measured on the back-end unit testbench, from the last fourth-pass
+sample at the accumulator input to the end record on ``rpt_valid``. The
+window tests take one cycle each, so the step is one cycle shorter for each
+window fewer. The margin is 104 cycles.
+
+The latency run of the sign-off bench check measured 1,340 cycles
+(``FIGURE short_latency_cycles``) with NWIN = 8, which is the derivation
+less 56 window tests. It measured the same figure for an occasion followed
+by a second short occasion.
+
+The short peak detector takes each final profile value as the accumulator
+produces it in the fourth antenna's pass, and keeps each window's maximum
+and position in a window-set macro. It tests the windows once the pass and
+its profile sum are complete. It never reads the short-profile macro, so a
+following short occasion, which uses the other profile half and the other
+window set, cannot delay it. A root that is its own inverse (138) takes the
+same time, because its inverse is stored.
 
 
 4 Memories
@@ -315,8 +347,9 @@ takes the same time, because its inverse is stored.
 4.1 Macros
 ----------
 
-The block holds 22 macros of the memory release's remaining shapes. Each
-macro sits behind its wrapper, and only wrappers name kit cells.
+The block holds 24 macros of the memory release's remaining shapes, which
+is the release's cap. Each macro sits behind its wrapper, and only wrappers
+name kit cells.
 
 ===========================  ======================  =====  ==================
 Role                         Shape (kit name)        Count  Wrapper
@@ -327,6 +360,7 @@ long profiles, two buffers   ``fakeram_256x64``      4      ``sram_sp_256x64``
 short profiles, two halves   ``fakeram_256x64``      1      ``sram_sp_256x64``
 IFFT head delay lines        ``fakeregfile_128x64``  3      ``sram_rf_128x64``
 IFFT tail delay lines        ``fakeregfile_64x64``   2      ``sram_rf_64x64``
+short window sets            ``fakeregfile_64x64``   2      ``sram_rf_64x64``
 ===========================  ======================  =====  ==================
 
 4.2 Addressing
@@ -347,6 +381,8 @@ head delay lines  BF2I delay 512 in two macros (256 words, top word-address bit 
                   macro), BF2II delay 256 in one macro, two samples per word
 tail delay lines  BF2I delay 128 in one macro, BF2II delay 64 in one macro (32 words used),
                   two samples per word
+window sets       set h in macro h, window v at address v, entry {t[52:45], TA[44:32],
+                  P[31:0]} in bits 52 to 0, bits 63 to 53 written 0
 ================  =========================================================================
 
 The tail's delays of 32, 16, 8, 4, 2 and 1 samples (63 in all) are
@@ -408,6 +444,36 @@ read and written in one cycle. The delay from input to output is
 exactly the stage's delay. The BF2I line of the head puts words 0 to 127 in
 one macro and 128 to 255 in the other, so each of them is written and read
 for 256 consecutive cycles of every 512.
+
+Each window set of the short peak detector is one 64x64 1R1W macro. The
+fourth pass of a root fills its set while the window tests of the previous
+root read the other set, so the fill and the tests of one set never overlap.
+The schedule of a set is given below.
+
+==================  ===========================================  ==============================================
+Phase               Read                                         Write
+==================  ===========================================  ==============================================
+sweep after reset   none                                         every entry of both macros cleared, one a
+                                                                 cycle (64 writes), once the first root
+                                                                 descriptor after a reset arrives
+fill                the entry of each fourth-pass point's        the new maximum, three cycles after the
+                    window, one point a cycle                    point's read, only when the point beats
+                                                                 the entry
+window tests        windows 1 to NWIN - 1, then 0, one a cycle   the cleared entry, at the address read in
+                                                                 the cycle before
+==================  ===========================================  ==============================================
+
+A cleared entry holds P = 0 at t = 255, which every point of the window
+replaces or equals exactly. A point beats the entry when its power is
+greater, or equal at a lower t. Up to three points ahead of a point may
+still be writing the same entry when it is read, so the compare takes the
+newest of their results instead of the macro's word. The point three
+cycles ahead writes in the cycle of the read, and the macro may not read
+and write one address in one cycle, so that read is not issued. The sweep
+runs over 700 cycles before the first fourth-pass point. It is not run at
+the reset itself, because it would keep the format busy and a configuration
+write in that time would answer ERROR. The window tests clear each entry
+after reading it, so a set is clear again for its next root.
 
 4.4 Read timing and models
 --------------------------
@@ -599,48 +665,62 @@ Shape                   Size (um)       Area (um2)  Count  Total (um2)
 ======================  ==============  ==========  =====  ===========
 ``fakeram_256x64``      16.72 x 42.0        702.2     17       11,938
 ``fakeregfile_128x64``   8.36 x 33.6        280.9      3          843
-``fakeregfile_64x64``    8.36 x 28.0        234.1      2          468
-total                                                 22       13,249
+``fakeregfile_64x64``    8.36 x 28.0        234.1      4          936
+total                                                 24       13,717
 ======================  ==============  ==========  =====  ===========
 
-The cell estimate by unit, before scan, clock tree and repair, is given
-below.
+The requirement asks for about 50,000 instances. The specification's planned size is
+100,000 cells, and the synthesized netlist may hold 1.5 times that. The
+first synthesis of the full RTL ran with the flow's final synthesis
+settings and gave the figures below, taken from the synthesis statistics of
+run 1 in the run records.
 
-==================================================  ======
-Unit                                                Cells
-==================================================  ======
-ingest and bin-buffer control (x2)                   3,000
-root generators (x2)                                 8,000
-correlators (x2)                                     7,000
-IFFT head                                            7,000
-IFFT tail, with 63 samples of delay in flip-flops   20,000
-accumulator                                          3,000
-long peak detector, short detector control,          5,000
-report FIFO
-short window registers, two sets of 64 x 40 bits    10,000
-AHB-Lite, configuration, crossings, arbiter          5,500
-total                                               68,500
-==================================================  ======
-
-The two window-register sets hold 5,120 flip-flops, and their load and
-select logic roughly doubles that count. The requirement asks for about
-50,000 instances. The locked planned size is 100,000 cells, and the
-synthesized netlist may hold 1.5 times that. Cells are counted at the first
-synthesis, which runs with the final synthesis settings. If the count lies
-outside 35,000 to 70,000, the planned size in this section is corrected and
-the reason given. Nothing is padded or cut to meet it.
-
-The measured figures are given below.
+=======================================  ===========
+Figure                                   Measured
+=======================================  ===========
+cells, before scan                       102,011
+standard-cell area before scan (um2)     12,867
+flip-flops (sets the scan chain count)   12,523
+standard-cell area with scan (um2)       pending
+=======================================  ===========
 
 .. TODO-LEAD: measured figure
 
-=======================================  ===============  ========
-Figure                                   Estimate         Measured
-=======================================  ===============  ========
-cells at first synthesis                 68,500           pending
-standard-cell area with scan (um2)       7,700 to 10,000  pending
-flip-flops (sets the scan chain count)                    pending
-=======================================  ===============  ========
+The cell count is set against the estimate below, in the estimate's groups.
+The measured figures by unit come from synthesis of each unit alone, with
+the same library and mapping settings, and are rounded.
+
+======================================================  ========  ========
+Group                                                   Estimate  Measured
+======================================================  ========  ========
+ingest (x2) and bin buffers                                3,000     4,100
+root generators and correlators (x2)                      15,000    19,600
+IFFT head                                                  7,000    11,400
+IFFT tail                                                 20,000    31,500
+accumulator                                                3,000     5,850
+peak detectors and report FIFO                            15,000    19,200
+AHB-Lite, configuration, crossings, arbiter, remainder     5,500    10,400
+total                                                     68,500   102,011
+======================================================  ========  ========
+
+Within the groups, each ingest is about 1,000 cells and the bin buffers
+2,100. Each correlator with its root generator is about 9,800. The long
+peak detector is 5,400, the short peak detector 8,343 and the report FIFO
+5,500. The last row is the rest of the total and was not measured by unit.
+
+The count lies outside the 35,000 to 70,000 expected from the estimate, so the
+estimate is corrected here and the reason given. The estimate undercounted two
+things. The six complex multipliers (one in each correlator, the head's
+twiddle and the tail's three twiddles) hold 24 real 16x16 multipliers, and the
+three twiddle multipliers are about 70% of the tail's area. The pipeline
+registers and the delay-line flip-flops were also undercounted. Nothing was
+padded or cut. The specification's planned size of 100,000 cells stands, and the count
+is within the 150,000 that the synthesized netlist may hold.
+
+The short window sets were first built from flip-flops, and the short
+detector with its two register sets synthesized to 34,052 cells
+(4,823 um2). Each set is now one 64x64 macro (section 4.3), and the short
+detector is 8,343 cells.
 
 
 7 Floorplan
@@ -653,16 +733,13 @@ Utilization here is standard-cell area over the core area that the macros
 leave free. The outline is a 1.6:1 rectangle at 52% starting utilization,
 and follows from the cell area::
 
-    macros                          13,249 um2
-    free area    7,700 / 0.52  =    14,808 um2
-    core                            28,057 um2  =  211.9 x 132.4 um at 1.6:1
+    core area  =  macros + (standard-cell area with scan) / 0.52
+    height     =  sqrt(core area / 1.6),   width = 1.6 x height
 
-The core is thus about 212 by 132 um, and the macros take 47% of it. The
-figure of 7,700 um2 was estimated for 58,500 cells, before the second
-window-register set of the short detector. The 5,120 scan flip-flops of the
-two sets alone take about 1,870 um2 (0.3645 um2 each). At 10,000 um2 of
-cells the same rule gives a core of 228 by 142.5 um, with the macros at 41%. The outline is fixed at RTL freeze from the measured cell
-area.
+The macros take 13,717 um2. The estimate made before the RTL, 7,700 um2 of
+cells with scan, gave a core of about 212 by 132 um. The first synthesis gave
+12,867 um2 of cells before scan (section 6), so the core is larger. The
+outline is fixed at RTL freeze from the measured cell area with scan.
 
 .. TODO-LEAD: measured figure
 
@@ -679,7 +756,8 @@ Band         West                            Centre                          Eas
 ===========  ==============================  ==============================  ===========================
 north row    long bin buffer, 4 pairs        long bin buffer                 short-profile macro
 middle       ingest, correlators, root       arbiter, IFFT head and tail     accumulator, peak
-             generators                      around the 5 delay-line macros  detectors, report FIFO
+             generators                      around the 5 delay-line macros  detectors, report FIFO,
+                                                                             2 window-set macros
 south row    short bin buffer, 2 pairs       AHB-Lite and clock entry,       long profiles, 2 pairs
                                              no macros
 ===========  ==============================  ==============================  ===========================
@@ -688,7 +766,9 @@ The kit macros have all pins on one vertical edge on M4. Only the R0 and MY
 orientations are used, so the pins stay on M4 across the edge. The two
 macros of a bin or profile word face each other across one pin channel, so
 both lie at the same distance from their logic. The delay-line macros sit in
-the middle band as facing pairs, with the butterflies in their channels.
+the middle band as facing pairs, with the butterflies in their channels. The
+two window-set macros face each other at the east end of the middle band,
+beside the short peak detector and the report FIFO.
 
 With 8 um pin channels the rows fit the core width, as below.
 
@@ -699,9 +779,9 @@ north       9 x 16.72 um = 150.5 um               5 x 8 um                    19
 south       8 x 16.72 um = 133.8 um               4 x 8 um                    165.8
 ==========  ====================================  ==========================  ======
 
-The middle band is 132 - 2 x 42 = 48 um high. The delay-line macros (33.6
-and 28.0 um high) fit in it, and it leaves 8,865 um2 free. At 60% density
-that holds about 5,300 um2 of cells, so about 2,400 um2 of the 7,700 um2 are
+The middle band is the core height less the two macro rows (2 x 42 um).
+The delay-line macros (33.6 and 28.0 um high) and the window-set macros
+(28.0 um) fit in it. Logic that the band cannot hold at 60% density is
 placed in the macro rows. The kit's tap script puts a tap at both ends of
 every row, so the pin channels also hold cells. The logic that serves a macro
 is placed in its channel or beside it. The ingest write paths and the
@@ -794,6 +874,12 @@ the farther one sets the read path. A write from a flip-flop leaves about
 730 ps for the wire. The 50 ps hold on macro inputs is met by letting macro
 clocks arrive early by design.
 
+The bin buffers are a known departure from the rule that macro inputs come
+straight from flip-flops. A bin macro is written by the ingest and read by
+the correlator, so its chip enable and address pass a pair select and an
+address multiplexer, 4 to 5 gates, after the flip-flops of those units.
+Before placement these paths have about 600 ps of slack.
+
 8.3 Ports
 ---------
 
@@ -811,12 +897,21 @@ every port                  shift  3.0 ns        6.972 ns
 ``rst_n``                   func   asynchronous  synchronized by ``reset_sync``
 ==========================  =====  ============  ===========================================
 
-All outputs come from flip-flops, and all inputs are registered at the
-edge. Two inputs act in the cycle they arrive, because their handshakes need
-it. ``rpt_ready`` drives the load enable of the report output register and
-the FIFO pop, and ``ahb_hsel``, ``ahb_htrans`` and ``ahb_hready`` drive the
-next state of the ``ahb_hreadyout`` flip-flop. Both paths keep over 400 ps
-after their budgets.
+All outputs come from flip-flops, and data inputs are registered at the
+edge. Three groups of inputs act in the cycle they arrive, because their
+handshakes need it.
+
+* ``rpt_ready`` drives the load enable of the report output register and the
+  FIFO pop.
+* ``ahb_hsel``, ``ahb_htrans`` and ``ahb_hready`` drive the next state of the
+  ``ahb_hreadyout`` flip-flop.
+* ``in_x_valid`` and ``in_x_last`` of each ingest port form the beat accept,
+  which drives the next state of ``in_x_ready``, the beat count and the
+  occasion state. Ready can then fall right after an occasion's last beat
+  when no bin buffer or queue entry is free.
+
+The report and AHB paths keep over 400 ps after their budgets, and the
+ingest paths about 360 ps.
 
 
 9 Power
@@ -827,12 +922,12 @@ low-traffic energy budget counts that idle power. Standard-cell power with no
 occasion queued must be at most 15% of its figure under the sustained
 workload. All units but the ingest front ends, the arbiter and the
 synchronizers therefore stop at their root gates when idle, and the
-configuration registers are clocked only for an access. The ratio is taken from the idle
-and sustained windows of the workload run.
+configuration registers are clocked only for an access. The ratio is taken
+from the idle and sustained windows of the workload run.
 
 The static drop must be at most 2.5% on each rail (17.5 mV at the typical
 corner's 0.70 V), with 2.0 mW for each 256x64 macro and 1.2 mW for each 1R1W
-macro at full access rate, 40.0 mW for the 22 macros. Standard-cell power
+macro at full access rate, 42.4 mW for the 24 macros. Standard-cell power
 comes from the workload's activity on the final netlist. This limit is the
 block's own share of the chip's drop.
 
@@ -873,19 +968,23 @@ model. Its runs are listed below.
 ==============  =========================================================================
 Run             Purpose
 ==============  =========================================================================
+basic           long and short occasions with two roots per list, ports back to back
 workload        both ports with back-to-back occasions, idle and sustained windows for
                 power, prints the busy figure and checks ``BUSY_COUNT``
 latency         one short root (138) with the IFFT free, prints the latency figure, then
-                a following occasion with the bound asserted
-shifts          smallest and largest cyclic shifts of both formats, window edges and TA
-lists           root lists of 1 and 16 entries, list writes, inverse read-back
+                the same occasion followed by a second one, with the bound asserted
+shift_large     largest cyclic shifts of both formats, preambles at the window edges
+shift_small     smallest cyclic shifts with 64 windows, edges of windows 0 and 63,
+                ``rpt_ready`` at random
+list_max        root lists of 16 entries in both formats
+list_one        root lists of one entry, gaps between beats, ``rpt_ready`` at random
 mixed           long and short roots back to back in both orders
-backpressure    ``rpt_ready`` toggled every cycle, at random, and held low while short
-                roots run back to back
-errors          beat-count errors, dropped-occasion records, ERROR responses
+stall           ``rpt_ready`` toggled every cycle, then at random, then held low while
+                two short roots complete
+errors          beat-count errors, dropped-occasion records, COUNT_ERR flags
 resets          each reset alone in mid-traffic, an access in the first cycle after each
-registers       reset value and access of each register, back-to-back, idle and
-                zero-wait transfers
+registers       reset values, access of each register, ranges, ERROR responses, list
+                writes with inverse read-back, back-to-back, idle and zero-wait transfers
 ==============  =========================================================================
 
 The busy figure (``FIGURE ifft_busy_pct``) is measured from outside. The
@@ -897,8 +996,10 @@ occasions add nothing. The latency figure
 (``FIGURE short_latency_cycles``) is printed by the latency run alone.
 
 Unit tests under ``tests/unit/`` cover the wrappers and their macro models,
-the root generator's angle against the formula for all p, the IFFT stages
-and the short peak detector. A four-state simulation checks that no control
+the AHB front end and configuration registers, the ingest, the root
+generator's angle against the formula for all p, the correlator, the IFFT,
+and the back end (accumulator, both peak detectors with the window-set
+macros, report FIFO). A four-state simulation checks that no control
 output is unknown after reset. Sign-off covers the testbench on RTL and
 netlists, coverage, mutants, equivalence, crossings, timing, layout, drop,
 DRC and LVS.
