@@ -5,7 +5,7 @@
 module complex_multiplier (
   input  logic        clk,
 
-  // y = sat16((x * w + 2^14) >> 15), valid 3 cycles after x and w.
+  // y = sat16((x * w + 2^14) >> 15), valid 4 cycles after x and w.
   // bypass gives y = x, as a multiply by 32768 would.
   input  logic [31:0] x,
   input  logic [15:0] w_i,
@@ -13,6 +13,25 @@ module complex_multiplier (
   input  logic        bypass,
   output logic [31:0] y
 );
+
+  // ------------------------------------------------------------
+  // Stage 0: operand registers
+  // ------------------------------------------------------------
+
+  // The sample comes from the previous butterfly and fans out to six
+  // multiplies. Registering it here, beside the multiplies, keeps the
+  // wire and its buffer tree out of the product stage.
+  logic [31:0] x_held;
+  logic [15:0] w_i_held;
+  logic [15:0] w_q_held;
+  logic        bypass_held;
+
+  always_ff @(posedge clk) begin
+    x_held      <= x;
+    w_i_held    <= w_i;
+    w_q_held    <= w_q;
+    bypass_held <= bypass;
+  end
 
   // ------------------------------------------------------------
   // Stage 1: partial products
@@ -29,14 +48,14 @@ module complex_multiplier (
   logic signed [5:0]  w_q_middle;
   logic signed [5:0]  w_q_low;
 
-  assign x_i        = x[15:0];
-  assign x_q        = x[31:16];
-  assign w_i_high   = w_i[15:10];
-  assign w_i_middle = {1'b0, w_i[9:5]};
-  assign w_i_low    = {1'b0, w_i[4:0]};
-  assign w_q_high   = w_q[15:10];
-  assign w_q_middle = {1'b0, w_q[9:5]};
-  assign w_q_low    = {1'b0, w_q[4:0]};
+  assign x_i        = x_held[15:0];
+  assign x_q        = x_held[31:16];
+  assign w_i_high   = w_i_held[15:10];
+  assign w_i_middle = {1'b0, w_i_held[9:5]};
+  assign w_i_low    = {1'b0, w_i_held[4:0]};
+  assign w_q_high   = w_q_held[15:10];
+  assign w_q_middle = {1'b0, w_q_held[9:5]};
+  assign w_q_low    = {1'b0, w_q_held[4:0]};
 
   logic signed [21:0] product_ii_high;
   logic signed [21:0] product_ii_middle;
@@ -55,18 +74,18 @@ module complex_multiplier (
   // buffered alongside them rather than ahead of them. x * 32 in the
   // high products stands for x * 32768.
   always_ff @(posedge clk) begin
-    product_ii_high   <= bypass ? 22'(x_i) <<< 5 : x_i * w_i_high;
-    product_ii_middle <= bypass ? 22'sd0 : x_i * w_i_middle;
-    product_ii_low    <= bypass ? 22'sd0 : x_i * w_i_low;
-    product_qq_high   <= bypass ? 22'sd0 : x_q * w_q_high;
-    product_qq_middle <= bypass ? 22'sd0 : x_q * w_q_middle;
-    product_qq_low    <= bypass ? 22'sd0 : x_q * w_q_low;
-    product_iq_high   <= bypass ? 22'sd0 : x_i * w_q_high;
-    product_iq_middle <= bypass ? 22'sd0 : x_i * w_q_middle;
-    product_iq_low    <= bypass ? 22'sd0 : x_i * w_q_low;
-    product_qi_high   <= bypass ? 22'(x_q) <<< 5 : x_q * w_i_high;
-    product_qi_middle <= bypass ? 22'sd0 : x_q * w_i_middle;
-    product_qi_low    <= bypass ? 22'sd0 : x_q * w_i_low;
+    product_ii_high   <= bypass_held ? 22'(x_i) <<< 5 : x_i * w_i_high;
+    product_ii_middle <= bypass_held ? 22'sd0 : x_i * w_i_middle;
+    product_ii_low    <= bypass_held ? 22'sd0 : x_i * w_i_low;
+    product_qq_high   <= bypass_held ? 22'sd0 : x_q * w_q_high;
+    product_qq_middle <= bypass_held ? 22'sd0 : x_q * w_q_middle;
+    product_qq_low    <= bypass_held ? 22'sd0 : x_q * w_q_low;
+    product_iq_high   <= bypass_held ? 22'sd0 : x_i * w_q_high;
+    product_iq_middle <= bypass_held ? 22'sd0 : x_i * w_q_middle;
+    product_iq_low    <= bypass_held ? 22'sd0 : x_i * w_q_low;
+    product_qi_high   <= bypass_held ? 22'(x_q) <<< 5 : x_q * w_i_high;
+    product_qi_middle <= bypass_held ? 22'sd0 : x_q * w_i_middle;
+    product_qi_low    <= bypass_held ? 22'sd0 : x_q * w_i_low;
   end
 
   // ------------------------------------------------------------

@@ -14,8 +14,8 @@ module ifft_head (
   input  logic [1:0]  in_antenna,
   input  logic        in_buffer,
 
-  // First output HEAD_LATENCY = 774 cycles after the first input (768
-  // of delay, one entry, two butterfly and three multiplier registers).
+  // First output HEAD_LATENCY = 775 cycles after the first input (768
+  // of delay, one entry, two butterfly and four multiplier registers).
   // The four quarters follow back to back, each with out_frame_start.
   output logic        out_valid,
   output logic [31:0] out_sample,
@@ -33,7 +33,8 @@ module ifft_head (
 
   // Offsets count cycles from the entry register to each unit input
   localparam int FRAME           = 1024;
-  localparam int TWIDDLE_LATENCY = 3;
+  localparam int TWIDDLE_LATENCY = 4;
+  localparam int LOOKUP_LEAD     = 3;
   localparam int OFFSET_STAGE_1  = 0;
   localparam int OFFSET_STAGE_2  = OFFSET_STAGE_1 + 512 + 1;
   localparam int OFFSET_TWIDDLE  = OFFSET_STAGE_2 + 256 + 1;
@@ -138,7 +139,7 @@ module ifft_head (
 
   assign position_stage_1 = count - 10'(OFFSET_STAGE_1);
   assign position_stage_2 = count - 10'(OFFSET_STAGE_2);
-  assign position_twiddle = count - 10'(OFFSET_TWIDDLE - TWIDDLE_LATENCY);
+  assign position_twiddle = count - 10'(OFFSET_TWIDDLE - LOOKUP_LEAD);
 
   ifft_stage #(
     .DELAY  (512),

@@ -16,7 +16,7 @@ module ifft_tail (
   input  logic        in_buffer,
   input  logic [1:0]  in_quarter,
 
-  // First output TAIL_LATENCY = 273 cycles after the first input, then
+  // First output TAIL_LATENCY = 276 cycles after the first input, then
   // the other 255 without a gap, in bit-reversed order
   output logic        out_valid,
   output logic [31:0] out_sample,
@@ -35,7 +35,8 @@ module ifft_tail (
 
   // Offsets count cycles from the entry register to each unit input
   localparam int BLOCK            = 256;
-  localparam int TWIDDLE_LATENCY  = 3;
+  localparam int TWIDDLE_LATENCY  = 4;
+  localparam int LOOKUP_LEAD      = 3;
   localparam int OFFSET_STAGE_1   = 0;
   localparam int OFFSET_STAGE_2   = OFFSET_STAGE_1 + 128 + 1;
   localparam int OFFSET_TWIDDLE_1 = OFFSET_STAGE_2 + 64 + 1;
@@ -183,7 +184,7 @@ module ifft_tail (
 
   assign position_stage_1   = count - 8'(OFFSET_STAGE_1);
   assign position_stage_2   = count - 8'(OFFSET_STAGE_2);
-  assign position_twiddle_1 = count - 8'(OFFSET_TWIDDLE_1 - TWIDDLE_LATENCY);
+  assign position_twiddle_1 = count - 8'(OFFSET_TWIDDLE_1 - LOOKUP_LEAD);
 
   ifft_stage #(
     .DELAY  (128),
@@ -229,7 +230,7 @@ module ifft_tail (
 
   assign position_stage_3   = count - 8'(OFFSET_STAGE_3);
   assign position_stage_4   = count - 8'(OFFSET_STAGE_4);
-  assign position_twiddle_2 = count - 8'(OFFSET_TWIDDLE_2 - TWIDDLE_LATENCY);
+  assign position_twiddle_2 = count - 8'(OFFSET_TWIDDLE_2 - LOOKUP_LEAD);
 
   ifft_stage #(
     .DELAY  (32),
@@ -275,7 +276,7 @@ module ifft_tail (
 
   assign position_stage_5   = count - 8'(OFFSET_STAGE_5);
   assign position_stage_6   = count - 8'(OFFSET_STAGE_6);
-  assign position_twiddle_3 = count - 8'(OFFSET_TWIDDLE_3 - TWIDDLE_LATENCY);
+  assign position_twiddle_3 = count - 8'(OFFSET_TWIDDLE_3 - LOOKUP_LEAD);
 
   ifft_stage #(
     .DELAY  (8),
