@@ -281,12 +281,14 @@ module prach_tb;
   logic idle_check;
   logic x_check;
   int   port_messages;
+  int   offered_in_reset [3];
 
   initial begin
     core_reset_check = 1'b0;
     idle_check       = 1'b0;
     x_check          = 1'b0;
     port_messages    = 0;
+    offered_in_reset = '{0, 0, 0};
   end
 
   always @(posedge clk_sample) begin
@@ -295,8 +297,13 @@ module prach_tb;
     if (core_reset_check && (in_l_ready !== 1'b0 || in_s_ready !== 1'b0 || rpt_valid !== 1'b0)
         && port_messages < 5) begin
       port_messages++;
-      fail($sformatf("in core reset: in_l_ready %b in_s_ready %b rpt_valid %b",
-                     in_l_ready, in_s_ready, rpt_valid));
+      fail($sformatf("in core reset: in_l valid %b ready %b, in_s valid %b ready %b, rpt valid %b ready %b",
+                     in_l_valid, in_l_ready, in_s_valid, in_s_ready, rpt_valid, rpt_ready));
+    end
+    if (core_reset_check) begin
+      offered_in_reset[0] += int'(in_l_valid);
+      offered_in_reset[1] += int'(in_s_valid);
+      offered_in_reset[2] += int'(rpt_ready);
     end
     if (idle_check && (in_l_ready !== 1'b1 || in_s_ready !== 1'b1 || rpt_valid !== 1'b0)
         && port_messages < 5) begin
@@ -498,6 +505,16 @@ module prach_tb;
     end
   endtask
 
+  // Last value that the case writes to a register, 0 if none
+  function automatic logic [31:0] configured(input logic [11:0] address);
+    logic [31:0] value;
+    value = '0;
+    for (int i = 0; i < config_writes; i++)
+      if (config_words[1 + 2 * i][11:0] == address)
+        value = config_words[2 + 2 * i];
+    return value;
+  endfunction
+
   // An enable has taken effect by the end of its CTRL write, and the bench calls this only
   // while the format's buffers are free
   task automatic enable(input logic [31:0] data);
@@ -566,6 +583,19 @@ module prach_tb;
   task automatic end_core_reset();
     rst_n = 1'b1;
     wait_core_ready("core reset");
+  endtask
+
+  // Minimum core reset with both ports idle, then the case's configuration again
+  task automatic reset_and_configure();
+    start_core_reset();
+    u_long.stop();
+    u_short.stop();
+    repeat (RESET_CYCLES - RESET_LATENCY) @(posedge clk_drive);
+    end_core_reset();
+    configure();
+    u_report.checking = 1'b1;
+    u_long.checking   = 1'b1;
+    u_short.checking  = 1'b1;
   endtask
 
   // ------------------------------------------------------------
@@ -674,6 +704,8 @@ module prach_tb;
     $display("FIGURE ifft_busy_pct %0.2f", 100.0 * samples / elapsed);
     $display("sustained window: %0d cycles, %0d tail samples from %0d long and %0d short occasions",
              elapsed, samples, u_report.okay_ends[0], u_report.okay_ends[1]);
+    if (100 * samples < 95 * elapsed)
+      fail($sformatf("IFFT busy in %0.2f%% of the sustained window, below 95%%", 100.0 * samples / elapsed));
 
     // The counter is read on both sides of the window with the tail idle, so it must match exactly
     check_end(busy_before, 1'b1);
@@ -742,13 +774,191 @@ module prach_tb;
   endtask
 
   // ------------------------------------------------------------
+  // First grant after a core reset
+  // ------------------------------------------------------------
+  // With no earlier grant, a long and a short root that become ready in one cycle go long first.
+  // The long root's first sample enters the tail H + 9 cycles after its grant, and the short
+  // root is granted 9 cycles before the last of the long root's 4,096 samples enters, so its
+  // first sample follows that one. The short root therefore enters the tail H + 4,096 cycles
+  // later than it would alone, and its end record follows its last beat by the lone latency
+  // plus H + 4,096 = 4,871 cycles. Granted first, it would report at the lone latency. Each
+  // long record that meets the end record at the report FIFO can delay it by one cycle, so the
+  // long occasion's records give the slack.
+  localparam int HEAD_LATENCY = 775;
+
+  task automatic test_first_grant();
+    longint lone;
+    longint shared;
+    longint wanted;
+    longint mark;
+
+    if (u_long.occasions < 1 || u_short.occasions < 1) begin
+      fail("the first-grant check needs an occasion of each format");
+      return;
+    end
+    watchdog_limit = longint'(cycle) + 100000;
+
+    // Short occasion 0 alone, IFFT free
+    reset_and_configure();
+    u_report.ready_mode = READY_HIGH;
+    u_short.start(0, 1, BACK_TO_BACK);
+    u_short.wait_idle();
+    while (u_report.ends(1) < 1)
+      @(posedge clk_drive);
+    lone = u_report.end_cycle(1, 0) - u_short.last_cycle[0];
+
+    // Short occasion 0 starts 700 beats after long occasion 0, so both last beats are taken at
+    // one edge. A start issued between edges presents its first beat after the next edge, so
+    // it is issued one beat early.
+    reset_and_configure();
+    mark = u_long.beats_accepted;
+    u_long.start(0, 1, BACK_TO_BACK);
+    while (u_long.beats_accepted - mark < LONG_N - SHORT_N - 1)
+      @(posedge clk_drive);
+    @(posedge clk_sample);
+    u_short.start(0, 1, BACK_TO_BACK);
+    u_long.wait_idle();
+    u_short.wait_idle();
+    if (u_long.last_cycle[0] != u_short.last_cycle[0])
+      fail($sformatf("last beats taken at cycles %0d (long) and %0d (short), not at one edge",
+                     u_long.last_cycle[0], u_short.last_cycle[0]));
+    while (u_report.ends(0) < 1 || u_report.ends(1) < 1)
+      @(posedge clk_drive);
+    shared = u_report.end_cycle(1, 0) - u_short.last_cycle[0];
+    wanted = lone + HEAD_LATENCY + LONG_SAMPLES;
+    $display("short latency with both last beats at cycle %0d: %0d cycles, alone %0d, long root first %0d",
+             u_short.last_cycle[0], shared, lone, wanted);
+    if (shared < wanted || shared > wanted + u_report.received[0])
+      fail($sformatf("short end record %0d cycles after its last beat, %0d to %0d with the long root granted first",
+                     shared, wanted, wanted + u_report.received[0]));
+
+    // The rest of the case
+    u_long.start(1, u_long.occasions - 1, BACK_TO_BACK);
+    u_short.start(1, u_short.occasions - 1, BACK_TO_BACK);
+    u_long.wait_idle();
+    u_short.wait_idle();
+    u_report.wait_complete();
+    check_end(32'h0, 1'b1);
+  endtask
+
+  // ------------------------------------------------------------
+  // Short windows reconfigured
+  // ------------------------------------------------------------
+  // Short occasion 0 of the basic case runs again with two 64-sample windows per root. Its one
+  // detection is the planted peak of root 0, and every other window of the case's layout held
+  // only points below the threshold, so the peak stays the one detection, now with an advance
+  // above 511. The profile does not depend on the windows, so power and mean stay as they were.
+  // A few points lie in no window of the case's layout, and they are noise far from any peak.
+  localparam int WIDE_NCS  = 64;
+  localparam int WIDE_NWIN = 2;
+
+  function automatic void short_window(input int t, input int ncs, output int v, output int advance);
+    int q;
+    int distance;
+    int span;
+    int remainder;
+    q        = (256 - t) % 256;
+    distance = q * SHORT_N;
+    span     = ncs * 256;
+    if (distance > (SHORT_N - ncs) * 256) begin
+      v         = 0;
+      remainder = SHORT_N * 256 - distance;
+    end else begin
+      v         = (distance + span - 1) / span;
+      remainder = v * span - distance;
+    end
+    advance = remainder >> 4;
+  endfunction
+
+  task automatic test_short_windows();
+    logic [63:0] detection;
+    logic [63:0] closing;
+    int          nwin;
+    int          ncs;
+    int          peak;
+    int          v;
+    int          advance;
+
+    nwin      = int'(configured(SHORT_NWIN));
+    ncs       = int'(configured(SHORT_NCS));
+    detection = u_report.expect_short[1];
+    closing   = u_report.expect_short[2];
+    if (nwin == 0 || detection[63:62] != 2'd0 || detection[60:53] != 8'd0
+        || closing[63:62] != 2'd1 || closing[60:53] != 8'd0 || closing[52:45] != 8'd1) begin
+      fail("short occasion 0 of the case must hold exactly one detection");
+      return;
+    end
+
+    // Point of the peak from its window and advance, then its window and advance in the new layout
+    peak = -1;
+    for (int t = 0; t < 256; t++) begin
+      short_window(t, ncs, v, advance);
+      if (v == int'(detection[52:45]) % nwin && advance == int'(detection[44:32]))
+        peak = t;
+    end
+    if (peak < 0) begin
+      fail("no point matches the detection's window and advance");
+      return;
+    end
+    short_window(peak, WIDE_NCS, v, advance);
+    detection[52:45] = 8'(int'(detection[52:45]) / nwin * WIDE_NWIN + v);
+    detection[44:32] = 13'(advance);
+
+    reset_and_configure();
+    ahb_write(CTRL, configured(CTRL) & ~SHORT_EN, OKAY);
+    ahb_write(SHORT_NCS, WIDE_NCS, OKAY);
+    ahb_write(SHORT_NWIN, WIDE_NWIN, OKAY);
+    enable(configured(CTRL));
+    u_report.expected[0]     = 0;
+    u_report.expected[1]     = 2;
+    u_report.expect_short[1] = detection;
+    u_report.expect_short[2] = closing;
+    u_short.start(0, 1, BACK_TO_BACK);
+    u_short.wait_idle();
+    u_report.wait_complete();
+    check_end(32'h0, 1'b1);
+    $display("short occasion 0 with %0d-sample windows: point %0d, preamble index %0d, advance %0d",
+             WIDE_NCS, peak, detection[52:45], advance);
+  endtask
+
+  // ------------------------------------------------------------
+  // Full root lists
+  // ------------------------------------------------------------
+  // Once the long occasion is in, every remaining root is ready. A ready root waits neither for
+  // a profile buffer nor for a change of format, so the tail runs without a gap: 13 cycles to
+  // the first sample, H in the head, the tail samples of every root, then at most 1,350 cycles
+  // until the last long root has reported.
+  localparam int LONG_DRAIN = 1350;
+
+  task automatic test_list_max();
+    longint span;
+    longint bound;
+
+    run_case("list_max", BACK_TO_BACK, BACK_TO_BACK, READY_HIGH);
+    if (u_long.occasions < 1)
+      return;
+    span  = u_report.last_record_cycle - u_long.last_cycle[u_long.occasions - 1];
+    bound = 13 + HEAD_LATENCY + expected_samples + LONG_DRAIN;
+    $display("last record %0d cycles after the last long beat, bound %0d", span, bound);
+    if (span > bound)
+      fail($sformatf("last record %0d cycles after the last long beat, so the tail idled with roots ready (bound %0d)",
+                     span, bound));
+  endtask
+
+  // ------------------------------------------------------------
   // Report back-pressure
   // ------------------------------------------------------------
+  localparam int STALL_CYCLES = 8000;
+
   task automatic test_stall();
     logic [31:0] busy_before;
+    logic [31:0] busy_held;
+    logic [31:0] data;
     int          last_short;
     int          earlier_short;
     int          held_records;
+    int          root;
+    longint      stall_start;
 
     power_on_reset();
     load_case("stall");
@@ -779,19 +989,43 @@ module prach_tb;
     while (u_report.received[0] < u_report.expected[0] || u_report.received[1] < earlier_short)
       @(posedge clk_drive);
 
-    // Held low from the last short occasion's last bin while both its roots complete
+    // Held low from the last short occasion's last bin. The last sample of its second root
+    // leaves the tail 4 + 9 + 2,047 + 276 = 2,336 cycles later. The FIFO and the output
+    // register hold fewer records than the first root's 32 detections, so from then on the
+    // first root's window tests wait with the second root's set full behind them.
     u_short.start(last_short, 1, BACK_TO_BACK);
     u_short.wait_idle();
     u_report.ready_mode = READY_LOW;
     @(posedge clk_sample);
     held_records = u_report.records;
-    repeat (8000) @(posedge clk_drive);
+    stall_start  = longint'(cycle);
+    repeat (STALL_CYCLES / 2) @(posedge clk_drive);
+    ahb_read(BUSY_COUNT, busy_held, OKAY);
+    if (longint'(busy_held - busy_before) != expected_samples)
+      fail($sformatf("BUSY_COUNT advanced by %0d before the stall ended, the case holds %0d tail samples",
+                     busy_held - busy_before, expected_samples));
+
+    // Enables cleared while the roots wait. The short format is not idle, so its list and
+    // settings stay locked.
+    ahb_write(CTRL, CONFIGURED, OKAY);
+    ahb_write(SHORT_ROOT, 32'd5, ERROR);
+    ahb_write(SHORT_THR, 32'd16, ERROR);
+    ahb_expect(FMT_STATUS, 32'h1, IDLE_BITS);
+    root = int'(configured(SHORT_ROOT));
+    ahb_expect(SHORT_ROOT, (32'(inverse(root, SHORT_N)) << 16) | 32'(root), 32'hffff_ffff);
+
+    while (longint'(cycle) - stall_start < STALL_CYCLES)
+      @(posedge clk_drive);
+    ahb_read(BUSY_COUNT, data, OKAY);
+    if (data != busy_held)
+      fail($sformatf("BUSY_COUNT moved from %0d to %0d while every root waited", busy_held, data));
     if (u_report.records != held_records)
       fail("records taken while rpt_ready was low");
     if (rpt_valid !== 1'b1)
-      fail("no record offered after 8000 cycles of rpt_ready low");
-    $display("rpt_ready low for 8000 cycles after %0d of %0d records",
-             held_records, u_report.expected[0] + u_report.expected[1]);
+      fail($sformatf("no record offered after %0d cycles of rpt_ready low", STALL_CYCLES));
+    $display("rpt_ready low for %0d cycles after %0d of %0d records, %0d records of the last short occasion waiting",
+             STALL_CYCLES, held_records, u_report.expected[0] + u_report.expected[1],
+             u_report.expected[1] - earlier_short);
     u_report.ready_mode = READY_HIGH;
 
     u_report.wait_complete();
@@ -946,12 +1180,15 @@ module prach_tb;
     check_end(32'h0, 1'b0);
 
     // Minimum core reset with nothing queued, seen by the sticky bit. A core read issued as
-    // rst_n falls must still complete.
+    // rst_n falls must still complete. Both ports offer beats during the reset, and the case
+    // runs from its first beat once configured.
     fork
       start_core_reset();
       u_ahb.push(1'b1, CTRL, 1'b0, 3'd2, 32'h0, 0, 2'b10, racing);
     join
-    repeat (RESET_CYCLES - RESET_LATENCY) @(posedge clk_drive);
+    restart_drivers();
+    while (longint'(cycle) - reset_fall_cycle < RESET_CYCLES)
+      @(posedge clk_drive);
     rst_n = 1'b1;
     u_ahb.wait_done(racing);
     $display("CTRL read issued as rst_n fell answered %s", status_name(u_ahb.status_of(racing)));
@@ -971,7 +1208,34 @@ module prach_tb;
     u_ahb.wait_reset_done();
     ahb_expect(STATUS, 32'h0, 32'h3);
     ahb_expect(CTRL, 32'h0, CONFIGURED);
-    core_reset_check = 1'b0;
+
+    // Core resets in the fourth frame of a short root and then of a long root, each with the
+    // IFFT free. Frames leave the correlator 13 cycles after the last beat, and each reset lands
+    // half a frame into the fourth. The case then runs whole and reports as after power-on.
+    watchdog_limit = longint'(cycle) + 100000 + 2 * expected_samples;
+    reset_and_configure();
+    u_short.start(0, 1, BACK_TO_BACK);
+    u_short.wait_idle();
+    while (longint'(cycle) < u_short.last_cycle[0] + 13 + 3 * 256 + 128)
+      @(posedge clk_drive);
+    reset_and_configure();
+    u_long.start(0, 1, BACK_TO_BACK);
+    u_long.wait_idle();
+    while (longint'(cycle) < u_long.last_cycle[0] + 13 + 3 * 1024 + 512)
+      @(posedge clk_drive);
+    if (u_report.records != 0)
+      fail("records before the fourth frame ended");
+    reset_and_configure();
+    restart_drivers();
+    u_long.wait_idle();
+    u_short.wait_idle();
+    u_report.wait_complete();
+    check_end(32'h0, 1'b1);
+
+    $display("in core reset: %0d cycles with in_l_valid, %0d with in_s_valid, %0d with rpt_ready, no transfer",
+             offered_in_reset[0], offered_in_reset[1], offered_in_reset[2]);
+    if (offered_in_reset[0] == 0 || offered_in_reset[1] == 0 || offered_in_reset[2] == 0)
+      fail("a port saw no transfer offered during the core resets");
   endtask
 
   // ------------------------------------------------------------
@@ -1136,6 +1400,9 @@ module prach_tb;
       check_read(index[3], (32'(inverse(short_list[i], SHORT_N)) << 16) | 32'(short_list[i]));
       if (u_ahb.waits_of(index[0]) > most_waits)
         most_waits = u_ahb.waits_of(index[0]);
+      if (long_list[i] == LONG_N - 1)
+        $display("LONG_ROOT write of root %0d (its own inverse): %0d wait states, %0.0f clk cycles",
+                 long_list[i], u_ahb.waits_of(index[0]), u_ahb.waits_of(index[0]) * 4.0 / period_ns);
     end
     $display("longest LONG_ROOT write: %0d wait states", most_waits);
 
@@ -1179,6 +1446,7 @@ module prach_tb;
     ahb_expect(BUSY_COUNT, 32'h0, 32'hffff_ffff);
 
     test_enable_clear();
+    test_invalid_enables();
   endtask
 
   task automatic write_read_back(input logic [11:0] address, input logic [31:0] low, input logic [31:0] high);
@@ -1218,14 +1486,13 @@ module prach_tb;
   task automatic test_enable_clear();
     logic [31:0] control;
     logic [31:0] threshold;
+    int          root;
 
     load_case("basic");
     configure();
     ahb_read(CTRL, control, OKAY);
-    threshold = 32'h0;
-    for (int i = 0; i < config_writes; i++)
-      if (config_words[1 + 2 * i][11:0] == LONG_THR)
-        threshold = config_words[2 + 2 * i];
+    threshold = configured(LONG_THR);
+    root      = int'(configured(LONG_ROOT + 12'd4));
     if (u_long.occasions < 2) begin
       fail("the basic case needs two long occasions");
       return;
@@ -1237,7 +1504,11 @@ module prach_tb;
     ahb_write(CTRL, control & ~LONG_EN, OKAY);
     while (u_long.occasions_accepted < 1)
       @(posedge clk_drive);
+
+    // Disabled but not idle, so the list entry keeps its root and inverse
     ahb_write(LONG_THR, threshold, ERROR);
+    ahb_write(LONG_ROOT + 12'd4, 32'd5, ERROR);
+    ahb_expect(FMT_STATUS, 32'h0, 32'h1);
     while (u_report.ends(0) < 1)
       @(posedge clk_drive);
     repeat (DRAIN_CYCLES) @(posedge clk_drive);
@@ -1245,6 +1516,7 @@ module prach_tb;
       fail($sformatf("%0d long beats taken after the enable was cleared in occasion 0",
                      u_long.beats_accepted - u_long.beat_count[0]));
     ahb_expect(FMT_STATUS, IDLE_BITS, IDLE_BITS | ERROR_BITS);
+    ahb_expect(LONG_ROOT + 12'd4, (32'(inverse(root, LONG_N)) << 16) | 32'(root), 32'hffff_ffff);
     ahb_write(LONG_THR, threshold, OKAY);
     $display("long occasion 0 reported %0d records with its enable cleared", u_report.received[0]);
 
@@ -1254,6 +1526,56 @@ module prach_tb;
     u_short.wait_idle();
     u_report.wait_complete();
     check_end(32'h0, 1'b1);
+  endtask
+
+  // An enable is refused when any one part of the configuration is missing. Only a core reset
+  // returns NCS, NWIN, LIST_LEN and the roots to zero, so each case starts from one. A refused
+  // enable must leave both ports closed, which the core reset checks watch.
+  task automatic test_invalid_enables();
+    for (int missing = 0; missing < 4; missing++) begin
+      start_core_reset();
+      repeat (RESET_CYCLES - RESET_LATENCY) @(posedge clk_drive);
+      end_core_reset();
+      if (missing != 0) begin
+        ahb_write(LONG_NCS, 32'd13, OKAY);
+        ahb_write(SHORT_NCS, 32'd2, OKAY);
+      end
+      if (missing != 1) begin
+        ahb_write(LONG_NWIN, 32'd1, OKAY);
+        ahb_write(SHORT_NWIN, 32'd1, OKAY);
+      end
+      if (missing != 2) begin
+        ahb_write(LONG_LIST_LEN, 32'd1, OKAY);
+        ahb_write(SHORT_LIST_LEN, 32'd1, OKAY);
+      end
+      if (missing != 3) begin
+        ahb_write(LONG_ROOT, 32'd1, OKAY);
+        ahb_write(SHORT_ROOT, 32'd1, OKAY);
+      end
+      ahb_write(CTRL, CONFIGURED | LONG_EN, ERROR);
+      ahb_write(CTRL, CONFIGURED | SHORT_EN, ERROR);
+    end
+
+    // A zero root at each position of the list, filled one entry at a time
+    for (int slot = 0; slot < 16; slot++) begin
+      ahb_write(LONG_LIST_LEN, 32'(slot + 1), OKAY);
+      ahb_write(SHORT_LIST_LEN, 32'(slot + 1), OKAY);
+      ahb_write(CTRL, CONFIGURED | LONG_EN, ERROR);
+      ahb_write(CTRL, CONFIGURED | SHORT_EN, ERROR);
+      ahb_write(LONG_ROOT + 12'(4 * slot), 32'd1, OKAY);
+      ahb_write(SHORT_ROOT + 12'(4 * slot), 32'd1, OKAY);
+    end
+
+    // Sixteen roots of 17 windows give preamble indices past 255, and 16 windows reach 255
+    ahb_write(LONG_NWIN, 32'd17, OKAY);
+    ahb_write(SHORT_NWIN, 32'd17, OKAY);
+    ahb_write(CTRL, CONFIGURED | LONG_EN, ERROR);
+    ahb_write(CTRL, CONFIGURED | SHORT_EN, ERROR);
+    ahb_write(LONG_NWIN, 32'd16, OKAY);
+    ahb_write(SHORT_NWIN, 32'd16, OKAY);
+    ahb_expect(CTRL, 32'h0, 32'hffff_ffff);
+    enable(CONFIGURED | LONG_EN | SHORT_EN);
+    ahb_expect(CTRL, CONFIGURED | LONG_EN | SHORT_EN, 32'hffff_ffff);
   endtask
 
   // ------------------------------------------------------------
@@ -1273,8 +1595,10 @@ module prach_tb;
       seed = 1;
     $display("run %s, clk %0.3f ns, seed %0d", test_name, period_ns, seed);
 
-    if (test_name == "basic")
+    if (test_name == "basic") begin
       run_case("basic", BACK_TO_BACK, BACK_TO_BACK, READY_HIGH);
+      test_short_windows();
+    end
     else if (test_name == "workload")
       test_workload();
     else if (test_name == "latency")
@@ -1284,9 +1608,11 @@ module prach_tb;
     else if (test_name == "shift_small")
       run_case("shift_small", BACK_TO_BACK, GAPS, READY_RANDOM);
     else if (test_name == "list_max")
-      run_case("list_max", BACK_TO_BACK, BACK_TO_BACK, READY_HIGH);
-    else if (test_name == "list_one")
+      test_list_max();
+    else if (test_name == "list_one") begin
       run_case("list_one", GAPS, GAPS, READY_RANDOM);
+      test_first_grant();
+    end
     else if (test_name == "mixed")
       run_case("mixed", BACK_TO_BACK, BACK_TO_BACK, READY_HIGH);
     else if (test_name == "stall")
