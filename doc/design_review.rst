@@ -65,7 +65,7 @@ The findings are listed below.
      - serious
      - The short detector keeps window maxima in its own window sets during
        the fourth pass and never reads the profile macro. Derived latency
-       1,396 cycles at NWIN = 64, measured 1,340 at NWIN = 8.
+       1,399 cycles at NWIN = 64, measured 1,343 at NWIN = 8.
      - latency run, alone (prints the figure) and with a following occasion
        (asserts the bound)
    * - R5

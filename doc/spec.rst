@@ -207,16 +207,16 @@ one half, and the format and antenna travel with the samples.
 The head latency H runs from a frame's first input sample to its first
 output sample. It is the two feedback delays plus the head's pipeline
 registers, which are one entry register, one register in each of the two
-butterflies and three in the twiddle multiplier::
+butterflies and four in the twiddle multiplier::
 
-    H = 512 + 256 + 1 + 2 + 3 = 774 cycles
+    H = 512 + 256 + 1 + 2 + 4 = 775 cycles
 
 The tail latency is counted the same way from a block's first input sample
 to its first output sample. Its delays are 128 + 64 + ... + 1 = 255 samples,
-and it has one entry register, eight butterfly registers and three
+and it has one entry register, eight butterfly registers and four
 registers in each of its three twiddle multipliers::
 
-    TAIL_LATENCY = 255 + 1 + 8 + 9 = 273 cycles
+    TAIL_LATENCY = 255 + 1 + 8 + 12 = 276 cycles
 
 The fixed latencies of the pipeline are given below.
 
@@ -227,8 +227,8 @@ root generator         5        start to the first reference sample
 twiddle ROM            2        angle to registered cosine and sine
 correlator             9        start to the first output sample, root generator
                                 included
-IFFT head (H)          774      first input sample to first output sample
-IFFT tail              273      first input sample of a block to its first output
+IFFT head (H)          775      first input sample to first output sample
+IFFT tail              276      first input sample of a block to its first output
 =====================  =======  ==================================================
 
 3.3 Scheduling
@@ -241,7 +241,7 @@ grants whole roots by these rules.
 * A root is ready when its occasion has been received and its profile buffer
   is free. A short root also needs a free window set. The short profile half
   and the window set are chosen by the same buffer bit.
-* A long root is granted exactly H + 9 = 783 cycles before the last
+* A long root is granted exactly H + 9 = 784 cycles before the last
   committed sample enters the tail, and a short root exactly 9 cycles
   before it. The root's first sample then enters the tail in the next
   cycle. A root of either format is also granted when the head, the tail
@@ -316,18 +316,18 @@ Step                                                               Cycles
 ingest commit, grant and correlator start                               4
 correlator, root generator included                                     9
 four frames into the tail, first sample to last                     1,023
-tail, last sample in to last sample out                               273
+tail, last sample in to last sample out                               276
 last accumulator pass, 64 window tests, end record at the port        87
-total                                                               1,396
+total                                                               1,399
 =================================================================  ======
 
 The first four figures are counted from the design. The last was
 measured on the back-end unit testbench, from the last fourth-pass
 sample at the accumulator input to the end record on ``rpt_valid``. The
 window tests take one cycle each, so the step is one cycle shorter for each
-window fewer. The margin is 104 cycles.
+window fewer. The margin is 101 cycles.
 
-The latency run of the sign-off bench check measured 1,340 cycles
+The latency run of the sign-off bench check measured 1,343 cycles
 (``FIGURE short_latency_cycles``) with NWIN = 8, which is the derivation
 less 56 window tests. It measured the same figure for an occasion followed
 by a second short occasion.
