@@ -30,22 +30,11 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 RTL        := $(sort $(wildcard rtl/*.sv))
 FLOW_SDC   := constraints/prach_flow.sdc
 
-# Hook scripts are not prerequisites in the flow's own make, so a hook
-# that is newer than the stage result it feeds removes that result.
-SYNTH_HOOKS     := flow/scan_swap.tcl
-FLOORPLAN_HOOKS := flow/config.mk flow/floorplan.tcl
-MACRO_HOOKS     := flow/macro_place.tcl
-PDN_HOOKS       := flow/pdn.tcl
-PLACE_HOOKS     := flow/scan_stitch.tcl flow/pins.tcl
-
-define drop_stale
-	@for hook in $(2); do \
-	  if [ -e $(RESULTS)/$(1) ] && [ $$hook -nt $(RESULTS)/$(1) ]; then \
-	    echo "$$hook is newer than $(1): running again from that step"; \
-	    rm -f $(RESULTS)/$(1); \
-	  fi; \
-	done
-endef
+# The flow's own make compares dates, and a fresh checkout dates every
+# source anew. scripts/stage_stamps.py keeps a stage whose inputs have
+# the content they had when it ran, and drops it and the later stages
+# otherwise.
+STAMPS := scripts/stage_stamps.py
 
 .PHONY: all platform synth floorplan place check-floorplan check-shape \
         test-check-shape test-check-floorplan clean-flow
@@ -56,34 +45,31 @@ all: place
 # Technology set-up
 # --------------------------------------------------------------
 
-platform: $(PLATFORM_DIR)/.built
-
-$(PLATFORM_DIR)/.built: scripts/setup_platform.sh
-	scripts/setup_platform.sh $(PLATFORM_DIR)
-	scripts/check_shape.py $(PLATFORM_DIR)
-	touch $@
+platform:
+	@if [ "$$(sha256sum scripts/setup_platform.sh | cut -d' ' -f1)" != "$$(cat $(PLATFORM_DIR)/.built 2>/dev/null)" ]; then \
+	  scripts/setup_platform.sh $(PLATFORM_DIR); \
+	  scripts/check_shape.py $(PLATFORM_DIR); \
+	  sha256sum scripts/setup_platform.sh | cut -d' ' -f1 > $(PLATFORM_DIR)/.built; \
+	fi
 
 # --------------------------------------------------------------
 # Flow stages
 # --------------------------------------------------------------
 
 synth: platform
-	@if [ -e $(RESULTS)/1_2_yosys.sdc ] && [ $(FLOW_SDC) -nt $(RESULTS)/1_2_yosys.sdc ]; then \
-	  echo "$(FLOW_SDC) changed: new copy for the flow"; \
-	  cp $(FLOW_SDC) $(RESULTS)/1_2_yosys.sdc; \
-	fi
-	$(call drop_stale,1_synth.odb,$(SYNTH_HOOKS))
+	$(STAMPS) check $(RESULTS)
 	$(ORFS) synth
+	$(STAMPS) record $(RESULTS)
 
 floorplan: synth
-	$(call drop_stale,2_1_floorplan.odb,$(FLOORPLAN_HOOKS))
-	$(call drop_stale,2_2_floorplan_macro.odb,$(MACRO_HOOKS))
-	$(call drop_stale,2_4_floorplan_pdn.odb,$(PDN_HOOKS))
+	$(STAMPS) check $(RESULTS)
 	$(ORFS) floorplan
+	$(STAMPS) record $(RESULTS)
 
 place: floorplan
-	$(call drop_stale,3_1_place_gp_skip_io.odb,$(PLACE_HOOKS))
+	$(STAMPS) check $(RESULTS)
 	$(ORFS) place
+	$(STAMPS) record $(RESULTS)
 
 clean-flow:
 	rm -rf $(FLOW_WORK)/results/asap7/prach/$(FLOW_VARIANT) $(FLOW_WORK)/logs/asap7/prach/$(FLOW_VARIANT) \
@@ -123,3 +109,68 @@ test-check-floorplan:
 	else \
 	  echo "test-check-floorplan: PASS, a missing database failed"; \
 	fi
+
+# --------------------------------------------------------------
+# Model, cases and unit benches
+# --------------------------------------------------------------
+
+.PHONY: test-model test-cases test-unit picture signoff-function signoff-early ci ci-function ci-flow
+
+SIGNOFF      := signoff
+SIGNOFF_JOBS ?= 4
+
+test-model:
+	python3 -m unittest model.test_model
+
+# The committed cases must be what the generator writes now
+test-cases:
+	rm -rf $(BUILD)/cases
+	python3 model/gen_cases.py --output $(BUILD)/cases
+	diff -r tests/cases $(BUILD)/cases
+	@echo "test-cases: committed cases equal the generator's"
+
+test-unit:
+	$(MAKE) -C tests/unit/ifft
+	$(MAKE) -C tests/unit/front all
+	$(MAKE) -C tests/unit/back all
+	$(MAKE) -C tests/unit/ctrl all
+
+# --------------------------------------------------------------
+# Sign-off runs
+# --------------------------------------------------------------
+
+signoff-function:
+	$(SIGNOFF) run signoff/prach.toml --only lock,design,bench,coverage,mutants \
+	  --out $(BUILD)/signoff/function -j $(SIGNOFF_JOBS)
+
+signoff-early: place
+	$(SIGNOFF) run signoff/prach.toml --early $(RESULTS)/3_place.odb \
+	  --out $(BUILD)/signoff/early -j $(SIGNOFF_JOBS)
+
+# --------------------------------------------------------------
+# Layout picture
+# --------------------------------------------------------------
+
+picture: place
+	rm -f $(REPORTS)/placed.png
+	PICTURE_ODB=$(RESULTS)/3_place.odb PICTURE_PNG=$(abspath $(REPORTS))/placed.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit scripts/layout_picture.tcl
+
+# --------------------------------------------------------------
+# Continuous integration
+# --------------------------------------------------------------
+
+# The functional checks and the flow through placement run side by
+# side; the early sign-off and the floorplan check need the placement.
+ci: platform
+	$(MAKE) -j2 --output-sync=target ci-function ci-flow
+	$(MAKE) signoff-early
+	$(MAKE) check-floorplan
+	$(MAKE) check-shape
+
+ci-function: test-model test-cases test-check-shape test-check-floorplan
+	$(MAKE) test-unit
+	$(MAKE) signoff-function
+
+ci-flow:
+	$(MAKE) place ORFS_ARGS="NUM_CORES=8"

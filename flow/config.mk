@@ -74,9 +74,12 @@ export MACRO_ROWS_HALO_Y     = 1
 # Placement
 # --------------------------------------------------------------
 
-export PLACE_DENSITY         = 0.58
+# Below the 60% that the floorplan check allows in every region, pin
+# channels included, so that repair buffers still fit.
+export PLACE_DENSITY         = 0.55
 export PRE_IO_PLACEMENT_TCL  = $(PRACH_FLOW)/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PRACH_FLOW)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(PRACH_FLOW)/place_repair.tcl
 export IO_PLACER_H           = M4
 export IO_PLACER_V           = M5
 

@@ -1,12 +1,10 @@
 # ==============================================================
 # check_floorplan.tcl  Placed design against floorplan and scan targets
 # ==============================================================
-#
-# Run by openroad with:
-#   PRACH_ODB       the placed database
-#   PRACH_OUTLINE   the outline report of the floorplan step
-#   PRACH_SETTINGS  the flow's settings, one "NAME: value" a line
-#   PRACH_REPORT    where to write the report (optional)
+
+# make check-floorplan passes the placed database (PRACH_ODB), the
+# floorplan step's outline report (PRACH_OUTLINE), the flow's settings
+# as "NAME: value" lines (PRACH_SETTINGS) and a report path.
 
 set utilization_target 52.0
 set utilization_slack  0.5
@@ -72,29 +70,35 @@ proc clock_source {iterm} {
 }
 
 # The next link of a scan chain from a net: the SDFH whose SI it
-# drives, else the port it reaches, looking through buffers and
-# inverters that repair may have put in the chain
-proc next_link {net {depth 0}} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
-      return [list flop [$iterm getInst]]
+# drives, else the scan output it reaches, looking through the buffers
+# and inverters that repair may have put on the way
+proc next_link {net} {
+  set port {}
+  set nets [list $net]
+  for {set depth 0} {$depth <= 4 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+          return [list flop [$iterm getInst]]
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+          set port [$bterm getName]
+        }
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} continue
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} { lappend next $output }
+      }
     }
+    set nets $next
   }
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "OUTPUT"} { return [list port [$bterm getName]] }
-  }
-  if {$depth < 4} {
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} continue
-      set output [[$inst findITerm Y] getNet]
-      if {$output eq "NULL"} continue
-      set found [next_link $output [expr {$depth + 1}]]
-      if {[llength $found]} { return $found }
-    }
-  }
-  return {}
+  return [expr {$port ne {} ? [list port $port] : {}}]
 }
 
 # --------------------------------------------------------------
@@ -277,21 +281,29 @@ proc run_checks {} {
     }
   }
 
+  # Density is cell area over the region's area that macros leave
+  # free, as utilization is, so the keep-out ring around each macro
+  # counts as free. The share of the rows alone is shown beside it.
   set row_boxes [lmap row $rows {box_of [$row getBBox]}]
   set cell_boxes [lmap cell $cells {box_of [$cell getBBox]}]
+  set macro_boxes [lmap inst $macros {box_of [$inst getBBox]}]
   say ""
-  say [format "%-5s %-34s %9s %9s %8s" "" "region" "cells um2" "rows um2" "density"]
+  say [format "%-5s %-34s %9s %9s %8s %8s" "" "region" "cells um2" "free um2" "density" "of rows"]
   set worst 0.0
   dict for {name region} $regions {
+    lassign $region x0 y0 x1 y1
+    set free [expr {($x1 - $x0) * ($y1 - $y0)}]
+    foreach box $macro_boxes { set free [expr {$free - [overlap $box $region]}] }
     set used 0.0
     foreach box $cell_boxes { set used [expr {$used + [overlap $box $region]}] }
     set room 0.0
     foreach box $row_boxes { set room [expr {$room + [overlap $box $region]}] }
-    set density [expr {$room > 0 ? 100.0 * $used / $room : 0.0}]
+    set density [expr {$free > 0 ? 100.0 * $used / $free : 0.0}]
+    set row_share [expr {$room > 0 ? 100.0 * $used / $room : 0.0}]
     set worst [expr {max($worst, $density)}]
     set ok [expr {$density <= $density_limit}]
     if {!$ok} { incr ::failures }
-    say [format "%-5s %-34s %9.0f %9.0f %7.1f%%" [expr {$ok ? "" : "FAIL"}] $name $used $room $density]
+    say [format "%-5s %-34s %9.0f %9.0f %7.1f%% %7.1f%%" [expr {$ok ? "" : "FAIL"}] $name $used $free $density $row_share]
   }
   say ""
   verdict [expr {$worst <= $density_limit}] "density by region" [format "worst %.1f%% (limit %.0f%%)" $worst $density_limit]

@@ -2,12 +2,10 @@
 # ==============================================================
 # check_shape.py  Withdrawn RAM shape absent from platform and netlists
 # ==============================================================
-#
+
 # Usage: scripts/check_shape.py PATH...
-#
-# Each PATH is a platform directory or a netlist, database, DEF or GDS.
-# Every file is read whole (gzip files unpacked) and must not name the
-# withdrawn shape, in its file name or in its contents.
+# A PATH is a platform folder or a netlist, database, DEF or GDS. No
+# file may name the withdrawn shape, in its name or its contents.
 
 import gzip
 import os

@@ -2,11 +2,8 @@
 # ==============================================================
 # setup_platform.sh  Run-time ASAP7 platform for the prach flow
 # ==============================================================
-#
+
 # Usage: scripts/setup_platform.sh OUTPUT_DIR
-#
-# Builds OUTPUT_DIR (build/platform/asap7) as a copy of the installed
-# platform with the withdrawn 256x128 single-port shape left out.
 
 set -euo pipefail
 

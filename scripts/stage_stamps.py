@@ -30,7 +30,7 @@ STAGES = [
       "2_3_floorplan_tapcell.odb", "2_4_floorplan_pdn.odb", "2_floorplan.odb",
       "2_floorplan.sdc"]),
     ("place",
-     ["flow/pins.tcl", "flow/scan_stitch.tcl"],
+     ["flow/pins.tcl", "flow/scan_stitch.tcl", "flow/place_repair.tcl"],
      ["3_1_place_gp_skip_io.odb", "3_2_place_iop.odb", "3_3_place_gp.odb",
       "3_4_place_resized.odb", "3_5_place_dp.odb", "3_place.odb", "3_place.sdc"]),
 ]

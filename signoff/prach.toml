@@ -82,3 +82,40 @@ reason = "scan flip-flops are swapped in and stitched by placement after synthes
 mode    = "func"
 from_ns = "busy_start_ns"
 to_ns   = "busy_end_ns"
+
+# --------------------------------------------------------------
+# Ports outside the interface budgets in the functional mode
+# --------------------------------------------------------------
+
+# Clocks, the asynchronous core reset and the scan ports have no budget
+# in the functional mode; they are driven and loaded like every other
+# port. The scan ports carry data only in shift, where the limits give
+# them 3.0 ns.
+[[timing.port]]
+name = "clk"
+modes = ["func"]
+input_ns = [0.0, 0.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "hclk"
+modes = ["func"]
+input_ns = [0.0, 0.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
