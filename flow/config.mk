@@ -64,6 +64,7 @@ export POST_SYNTH_TCL        = $(PRACH_FLOW)/scan_swap.tcl
 # floorplan hook, which sets DIE_AREA and CORE_AREA.
 export PRE_FLOORPLAN_TCL     = $(PRACH_FLOW)/floorplan.tcl
 export MACRO_PLACEMENT_TCL   = $(PRACH_FLOW)/macro_place.tcl
+export PRE_PDN_TCL           = $(PRACH_FLOW)/clock_gates.tcl
 export PDN_TCL               = $(PRACH_FLOW)/pdn.tcl
 
 export MACRO_PLACE_HALO      = 1 1

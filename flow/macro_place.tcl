@@ -169,41 +169,6 @@ place $low  $x $tail_y MY
 place $high [expr {$x + $line_width + $channel}] $tail_y R0
 
 # --------------------------------------------------------------
-# Root clock gates
-# --------------------------------------------------------------
-
-# The six root clock gates stand side by side at the centre of the die,
-# just below the delay-line macros, so that every gated branch starts
-# from one point and the trunk from the south clock pin stays short.
-set gate_names [lmap inst [$block getInsts] {
-  expr {[string match ICG* [[$inst getMaster] getName]] ? [$inst getName] : [continue]}
-}]
-if {[llength $gate_names] != 6} {
-  utl::error FLW 917 "[llength $gate_names] root clock gates found, 6 expected"
-}
-
-set gate_y [expr {min($head_y, $tail_y) - 4.0}]
-set gate_row {}
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[ord::dbu_to_microns [$box yMin]] <= $gate_y && $gate_y < [ord::dbu_to_microns [$box yMax]]} {
-    set gate_row $row
-  }
-}
-if {$gate_row eq {}} {
-  utl::error FLW 918 [format "No row at y %.2f um for the root clock gates" $gate_y]
-}
-set gate_y [ord::dbu_to_microns [[$gate_row getBBox] yMin]]
-set gate_orientation [$gate_row getOrient]
-
-set gate_x [expr {$core_x0 + [snap [expr {$core_width / 2 - 3.0}] $site]}]
-foreach name [lsort $gate_names] {
-  place_inst -name $name -location [list $gate_x $gate_y] -orientation $gate_orientation -status FIRM
-  set width [ord::dbu_to_microns [[[$block findInst $name] getMaster] getWidth]]
-  set gate_x [expr {$gate_x + [snap [expr {$width + 0.216}] $site]}]
-}
-
-# --------------------------------------------------------------
 # Check
 # --------------------------------------------------------------
 

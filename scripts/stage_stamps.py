@@ -25,7 +25,7 @@ STAGES = [
      ["1_1_yosys_canonicalize.rtlil", "1_2_yosys.v", "1_2_yosys.sdc", "1_synth.odb",
       "1_synth.sdc"]),
     ("floorplan",
-     ["flow/floorplan.tcl", "flow/macro_place.tcl", "flow/pdn.tcl"],
+     ["flow/floorplan.tcl", "flow/macro_place.tcl", "flow/clock_gates.tcl", "flow/pdn.tcl"],
      ["2_1_floorplan.odb", "2_1_floorplan.sdc", "2_2_floorplan_macro.odb",
       "2_3_floorplan_tapcell.odb", "2_4_floorplan_pdn.odb", "2_floorplan.odb",
       "2_floorplan.sdc"]),
