@@ -24,9 +24,8 @@ estimate made before the RTL gave a core of about 212 by 132 um, and the
 first synthesis's larger cell area makes the core larger. The outline is
 fixed at RTL freeze.
 
-.. TODO-LEAD: measured figure
-
-The fixed die size is pending.
+The die of the latest placement (run 5) is 262.224 x 165.510 um. It is
+not fixed until RTL freeze.
 
 
 2 Clocks and resets
@@ -113,15 +112,8 @@ at the typical corner, with the standard-cell power of the sustained
 workload and 2.0 mW for each 256x64 macro and 1.2 mW for each 1R1W macro at
 full access rate (42.4 mW for the 24 macros).
 
-.. TODO-LEAD: measured figure
-
-=====================================  =========
-Figure                                 Measured
-=====================================  =========
-power under the sustained workload     pending
-idle power, no occasion queued         pending
-static drop, VDD and VSS               pending
-=====================================  =========
+Power and static drop need the routed netlist and have not been measured
+yet.
 
 
 6 Scan
@@ -134,9 +126,9 @@ chain shifts on either ``clk`` or ``hclk``. The kit's scan flip-flop has only
 an inverted output, so the chains invert. The scan definition that comes
 with the netlist gives each chain's order and polarity.
 
-.. TODO-LEAD: measured figure
-
-The chain count S and the flip-flops per chain are pending.
+The block has 48 chains (S = 48). In the latest placement (run 5), 47
+chains on ``clk`` hold 13,259 flip-flops, at most 283 each, and
+``scan_in[47]`` to ``scan_out[47]`` holds the 94 flip-flops of ``hclk``.
 
 The block is signed off in two modes. The func constraints hold ``scan_en`` at
 0. In shift, both clocks run at 100 MHz with a 3.0 ns port budget, and the

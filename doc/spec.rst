@@ -681,10 +681,12 @@ Figure                                   Measured
 cells, before scan                       102,011
 standard-cell area before scan (um2)     12,867
 flip-flops (sets the scan chain count)   12,523
-standard-cell area with scan (um2)       pending
 =======================================  ===========
 
-.. TODO-LEAD: measured figure
+The RTL that reached placement timing (run 5) synthesizes to 106,962 cells
+and 13,353 flip-flops, with 14,443.8 um2 of standard cells after the scan
+flip-flops are swapped in. The growth over run 1 is the twiddle
+multipliers' operand registers and four-bit product slices (section 8).
 
 The cell count is set against the estimate below, in the estimate's groups.
 The measured figures by unit come from synthesis of each unit alone, with
@@ -741,9 +743,18 @@ cells with scan, gave a core of about 212 by 132 um. The first synthesis gave
 12,867 um2 of cells before scan (section 6), so the core is larger. The
 outline is fixed at RTL freeze from the measured cell area with scan.
 
-.. TODO-LEAD: measured figure
+Run 5 derives the outline below from 14,443.8 um2 of cells with scan. The
+RTL is not frozen yet, so the outline is not fixed.
 
-The outline fixed at RTL freeze is pending.
+==========================  =====================
+Figure                      Run 5
+==========================  =====================
+core                        257.904 x 161.190 um
+die                         262.224 x 165.510 um
+die area                    43,400 um2
+utilization of free area    52.0%
+macros over the core        33.0%
+==========================  =====================
 
 7.2 Bands
 ---------
@@ -931,15 +942,8 @@ macro at full access rate, 42.4 mW for the 24 macros. Standard-cell power
 comes from the workload's activity on the final netlist. This limit is the
 block's own share of the chip's drop.
 
-.. TODO-LEAD: measured figure
-
-===================================  ======  ========
-Figure                               Limit   Measured
-===================================  ======  ========
-idle over sustained cell power       15%     pending
-static drop, VDD                     2.5%    pending
-static drop, VSS                     2.5%    pending
-===================================  ======  ========
+The idle-power ratio and the static drop need the routed netlist and its
+parasitics. Neither has been measured yet.
 
 
 10 Test

@@ -1,0 +1,23 @@
+====
+Runs
+====
+
+Each run below decided something; its record in this folder gives the
+tool's lines, the diagnosis and what followed. Timing is at the slow
+corner in the flow's constraints (scan_en free), before the clock tree, so
+hold, overflow and DRC were not yet judged. Area is standard-cell area.
+
+===  ==============================  ========  =========  ======  ========  =====  ==========  ==========================================
+Run  Stage reached                   WNS (ps)  TNS (ps)   Hold    Overflow  DRC    Area (um2)  Outcome
+===  ==============================  ========  =========  ======  ========  =====  ==========  ==========================================
+1    synthesis                       --        --         --      --        --     12,867      102,011 cells, above the plan's range
+2    global placement, resize        -95.7     -5,015.6   --      --        --     13,803      twiddle products split to 16x6
+3    detailed placement              -53.7     -2,098.0   --      --        --     not kept    operand registers beside the multiplies
+4    placement with setup repair     -49.9     -412.3     --      --        --     not kept    products split to 16x4
+5    placement with setup repair     +5.9      0.0        --      --        --     14,428      placed timing met; checks pass
+===  ==============================  ========  =========  ======  ========  =====  ==========  ==========================================
+
+The area of run 1 is before scan, that of run 2 after the scan swap, and
+that of run 5 is from the placed database. The reports of runs 3 and 4 were
+overwritten by the next run in the same folder before their areas were
+copied.

@@ -13,29 +13,39 @@ withdraws the 256x128 shape.
 
 ![Placed layout](runs/prach_placed.png)
 
-The block is **not signed off**. It is placed at the real clock; clock tree,
-routing, GDS and the full sign-off run are still open (see below).
+The block is **not signed off**. It is placed at the real clock with scan;
+clock tree, routing, GDS, power, drop and the full sign-off run are still
+open (see below). The picture shows the macros over the placement density
+of run 5.
 
 ## Targets and results
 
 The table sets each target of the requirements against the latest figure
-and names the run that gave it. Runs are described in `runs/`.
+and names the run that gave it. Runs are described in `runs/`; bench
+figures come from `signoff run --only bench` on the RTL.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock `clk` | 941 ps | placed WNS PENDING | run 3 (placement) |
-| Fabric clock `hclk` | 4.0 ns | placed, no failing hclk path PENDING | run 3 |
+| Core clock `clk`, slow corner | 941 ps | placed WNS +5.9 ps, TNS 0 (ideal clocks, estimated wires) | run 5 |
+| Fabric clock `hclk` | 4.0 ns | no failing path at placement | run 5 |
+| Setup and hold uncertainty, 5% OCV | 28 ps, 8 ps, 5% | in the constraints; early sign-off `sdc` passes | run 5 early |
+| Port budgets | 376, 423, 2,000 ps | in the constraints; early sign-off `sdc` passes | run 5 early |
 | IFFT busy, sustained workload | at least 95% | 99.2% | bench `workload` |
-| Short-occasion latency | at most 1,500 cycles | 1,340 cycles | bench `latency` |
+| Short-occasion latency | at most 1,500 cycles | 1,343 cycles | bench `latency` |
 | Bin-buffer and profile read latency | one cycle after the registered address | one cycle at every macro wrapper | `tests/unit/ctrl` |
-| Macros | at most 24, no 256x128 | 24, shape absent from platform and netlist | run 3, `make check-shape` |
-| Starting utilization | 52% | 51.9% | run 3 (outline report) |
-| SLVT share of cells | at most 32% | PENDING | run 3 |
-| Scan chains | at most 350 flip-flops | 48 chains, at most 266 | run 3 |
-| Cells | about 50,000 (planned 100,000) | 102,011 at first synthesis | run 1 |
-| Static IR drop | at most 2.5% per rail | not measured yet | |
-| Idle over sustained cell power | at most 15% | not measured yet | |
-| Hold at SS and FF, routed timing | no violation | not run yet | |
+| Macros | at most 24, no 256x128 | 24; shape absent from platform, netlist and database | run 5, `make check-shape` |
+| Starting utilization | 52% | 52.0% (core 257.9 x 161.2 um) | run 5 |
+| Density by region at placement | at most 60% | 55.4% of the free area | run 5 |
+| SLVT share of cells | at most 32% | 7.3% | run 5 |
+| Scan chains | at most 350 flip-flops | 48 chains, longest 283 | run 5 |
+| Cells | about 50,000 (planned 100,000) | 106,962 at synthesis | run 5 |
+| Static IR drop | at most 2.5% per rail | not measured | |
+| Idle over sustained cell power | at most 15% | not measured | |
+| Hold at SS and FF, routed setup | no violation | not run | |
+
+The cell count lies well above the requirement's 50,000; the specification
+gives the count by unit and the reason (six complex multipliers and the
+pipeline registers).
 
 ## Use
 
@@ -73,4 +83,10 @@ Python 3 with NumPy, and the project's sign-off command `signoff`. Only
 
 ## Open items
 
-Each failing sign-off item stands in `signoff/pending` with its figure.
+Each sign-off item that needs the routed database stands in
+`signoff/pending`. The next stage is the clock tree (root gates at the die
+centre, macro clock pins on the register tree), routing and GDS, then a
+whole `signoff run`, the project's own scripts (scan shift simulation,
+four-state reset simulation, idle-power ratio) and RTL freeze. Flat timing
+across a hierarchy does not apply: the block is one flat level with no
+hardened partition.
