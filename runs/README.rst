@@ -4,8 +4,9 @@ Runs
 
 Each run below decided something; its record in this folder gives the
 tool's lines, the diagnosis and what followed. Timing is at the slow
-corner in the flow's constraints (scan_en free), before the clock tree, so
-hold, overflow and DRC were not yet judged. Area is standard-cell area.
+corner in the flow's constraints (scan_en free). Runs 1 to 5 stop before
+the clock tree, so hold, overflow and DRC were not judged there; run 6
+gives hold at the fast corner. Area is standard-cell area.
 
 ===  ==============================  ========  =========  ======  ========  =====  ==========  ==========================================
 Run  Stage reached                   WNS (ps)  TNS (ps)   Hold    Overflow  DRC    Area (um2)  Outcome
@@ -15,6 +16,7 @@ Run  Stage reached                   WNS (ps)  TNS (ps)   Hold    Overflow  DRC 
 3    detailed placement              -53.7     -2,098.0   --      --        --     not kept    operand registers beside the multiplies
 4    placement with setup repair     -49.9     -412.3     --      --        --     not kept    products split to 16x4
 5    placement with setup repair     +5.9      0.0        --      --        --     14,428      placed timing met; checks pass
+6    clock tree with repair          -248.3    -18,047.3  -111.6  --        --     not kept    tree skew 471 ps; next stage's work
 ===  ==============================  ========  =========  ======  ========  =====  ==========  ==========================================
 
 The area of run 1 is before scan, that of run 2 after the scan swap, and
