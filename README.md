@@ -85,7 +85,8 @@ Python 3 with NumPy, and the project's sign-off command `signoff`. Only
 
 Each sign-off item that needs the routed database stands in
 `signoff/pending`. The next stage is the clock tree (root gates at the die
-centre, macro clock pins on the register tree), routing and GDS, then a
+centre, macro clock pins on the register tree; run 6 shows what the stock
+tree leaves to fix), routing and GDS, then a
 whole `signoff run`, the project's own scripts (scan shift simulation,
 four-state reset simulation, idle-power ratio) and RTL freeze. Flat timing
 across a hierarchy does not apply: the block is one flat level with no
