@@ -4,7 +4,7 @@
 
 kind = "block"
 kit = "asap7"
-cells = 100000                       # twice the estimated 50,000 instances
+cells = 100000                       # planned size; synthesis may reach 1.5 times this
 
 # Clocks
 [[timing.clock]]
@@ -66,6 +66,11 @@ min = 95.0
 [[goal]]
 figure = "bench_max_short_latency_cycles"   # FIGURE short_latency_cycles, one short root, IFFT free
 max = 1500
+
+# Outline fixed at RTL freeze from 52% starting utilization
+[[goal]]
+figure = "die_area_um2"              # die 262.224 x 165.510 um
+max = 43401
 
 [limits]
 ir_drop_pct = 2.5
