@@ -1011,26 +1011,31 @@ output is unknown after reset. Sign-off covers the testbench on RTL and
 netlists, coverage, mutants, equivalence, crossings, timing, layout, drop,
 DRC and LVS.
 
+The testbench also runs every test a second time with probes bound inside
+the design (``tb/prach_probes.sv``, plusarg ``+probes``). They check that
+each of the six root gates passes no clock edge in the workload's idle
+window and passes one at every input of its unit after it, that the
+access address, write flag and write data hold while the request is high
+and the read data and error while done is high, and that every macro role
+returns its word one clock after the registered read address. Sign-off
+lets no bench reach inside the design, so these runs count for mutants
+and coverage only.
+
 The mutant check of sign-off drew two sets of mutants, with the default seed
-and with seed 2. Both reached their bars (27 of 30 and 20 of 20 in control
-logic, and 26 of 30 and 19 of 20). The survivors and the reason that no
-port-level test can catch each are given below. Each was also compared
-cycle by cycle with the unmutated design at every port in all twelve runs,
-with identical traces.
+and with seed 2. With the probe runs, the draws reach 29 of 30 and 20 of 20
+in control logic, and 27 of 30 and 19 of 20. The probes catch the
+inverted gate-hold bit, the short path gate's test enable stuck at 1 and
+the head stage-2 delay line's write enable stuck at 1, which no port
+shows. The survivors left and the reason that no port-level test can
+catch each are given below.
 
 ===========================================  ==============================================
 Survivor                                     Why no port shows it
 ===========================================  ==============================================
-clock_enables, one gate-hold bit inverted    the gate stays open longer when idle, which
-                                             costs power only
-head stage-2 delay line, write enable        the extra write puts the word that the next
-stuck at 1                                   cycle's write replaces at the same address
 short correlator, out_antenna and            the tag is reloaded with every valid sample
 tag_antenna reset                            before it is used
 correlator, saturation compare bit 0         equivalent: v + 1 > 32767 exactly when v >
                                              32767 for the even values reaching it
-short path clock gate, test enable stuck     the gate is always open, which costs power
-at 1                                         only
 accumulator, c_valid reset                   the stage is reloaded before it is used
 window divider, step 3 bit 4 (seed 2)        not decided from the ports; the divider's unit
                                              test checks every (Ncs, q) pair of both

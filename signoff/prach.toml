@@ -84,8 +84,49 @@ names  = ["ahb_htrans[0]"]
 reason = "NONSEQ and SEQ are served alike and IDLE and BUSY are both ignored, so only HTRANS[1] is read"
 
 # --------------------------------------------------------------
+# Crossings, as in the specification's crossing table
+# --------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["core_reset.meta"]
+reason = "the core reset pin enters clk only through the three-stage reset_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["front_end.core_request", "registers.active", "registers.done", "core_reset.late"]
+reason = "four-phase access handshake and the core reset state, each through a sync_2ff"
+
+[[crossing]]
+scheme   = "qualified"
+from     = ["front_end.core_address", "front_end.core_wdata", "front_end.core_write"]
+gated_by = ["front_end.core_request"]
+reason   = "held stable by the AHB front end while the request is high; clk takes them only after the synchronised request"
+
+[[crossing]]
+scheme   = "qualified"
+from     = ["registers.response_rdata", "registers.response_error"]
+gated_by = ["registers.done"]
+reason   = "held stable by the core while done is high; hclk takes them only after the synchronised done"
+
+# --------------------------------------------------------------
 # Bench runs
 # --------------------------------------------------------------
+
+# The same runs with probes bound inside the design: root gates closed
+# in the idle window and open before their unit's first input, the
+# access handshake holding its data, and every macro role's read
+# latency. The sign-off bench may not reach inside the design, so these
+# count for mutants and coverage only.
+[[extra_bench]]
+top      = "prach_tb"
+files    = ["tb/ahb_master.sv", "tb/ingest_driver.sv", "tb/report_monitor.sv", "tb/prach_tb.sv",
+            "tb/prach_probes.sv"]
+plusargs = ["+test=workload +probes", "+test=latency +probes", "+test=basic +probes",
+            "+test=shift_large +probes", "+test=shift_small +probes", "+test=list_max +probes",
+            "+test=list_one +probes", "+test=mixed +probes", "+test=stall +probes",
+            "+test=errors +probes", "+test=resets +probes", "+test=registers +probes"]
 
 [power]
 mode    = "func"

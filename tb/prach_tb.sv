@@ -4,6 +4,132 @@
 
 `timescale 1ns / 100fs
 
+// ------------------------------------------------------------
+// Probe results
+// ------------------------------------------------------------
+// Filled by the probes of prach_probes.sv, which only the probe bench binds into the design.
+// The sign-off bench stays at the ports, so these stay empty there.
+package bench_probes;
+
+  localparam int GATES = 6;
+  localparam int ROLES = 6;
+
+  int     errors            = 0;
+  logic   started           = 1'b0;
+  logic   idle_window       = 1'b0;
+  real    idle_end_time     = -1.0;
+
+  // Root gates
+  int     gate_probes [GATES]            = '{default: 0};
+  longint idle_edges [GATES]             = '{default: 0};
+  real    last_gate_edge [GATES]         = '{default: -1.0};
+  real    first_edge_after_idle [GATES]  = '{default: -1.0};
+  int     input_probes [GATES]           = '{default: 0};
+  longint inputs_checked [GATES]         = '{default: 0};
+  real    first_input_after_idle [GATES] = '{default: -1.0};
+
+  // Macro reads by role
+  int     macro_probes [ROLES]  = '{default: 0};
+  longint reads_timed [ROLES]   = '{default: 0};
+  int     latency_min [ROLES]   = '{default: 0};
+  int     latency_max [ROLES]   = '{default: 0};
+
+  // Core register handshake
+  int     handshake_probes      = 0;
+  longint requests_checked      = 0;
+  longint responses_checked     = 0;
+  longint requests_cut          = 0;
+
+  function automatic void fail(input string message);
+    errors++;
+    $display("ERROR %0.3f ns: %s", $realtime, message);
+  endfunction
+
+  function automatic logic contains(input string text, input string part);
+    for (int i = 0; i + part.len() <= text.len(); i++)
+      if (text.substr(i, i + part.len() - 1) == part)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic string gate_name(input int gate);
+    case (gate)
+      0:       return "long_path";
+      1:       return "short_path";
+      2:       return "tail";
+      3:       return "accumulator";
+      4:       return "detector";
+      default: return "config";
+    endcase
+  endfunction
+
+  function automatic int gate_of(input string path);
+    for (int gate = 0; gate < GATES; gate++)
+      if (contains(path, {gate_name(gate), "_gate"}))
+        return gate;
+    return -1;
+  endfunction
+
+  function automatic string role_name(input int role);
+    case (role)
+      0:       return "long_bins";
+      1:       return "short_bins";
+      2:       return "long_profiles";
+      3:       return "short_profile";
+      4:       return "window_sets";
+      default: return "delay_lines";
+    endcase
+  endfunction
+
+  // Probed units behind each gate: both bin buffers and correlators, the tail, the
+  // accumulator, both peak detectors with the report FIFO, the configuration registers
+  function automatic int gate_units(input int gate);
+    case (gate)
+      0:       return 2;
+      1:       return 2;
+      4:       return 3;
+      default: return 1;
+    endcase
+  endfunction
+
+  function automatic int role_macros(input int role);
+    case (role)
+      0:       return 8;
+      1:       return 4;
+      2:       return 4;
+      3:       return 1;
+      4:       return 2;
+      default: return 5;
+    endcase
+  endfunction
+
+  // The short profile's instance name also holds "profiles", so it is tested first
+  function automatic int role_of(input string path);
+    if (contains(path, "long_bins"))
+      return 0;
+    if (contains(path, "short_bins"))
+      return 1;
+    if (contains(path, "short_profile"))
+      return 3;
+    if (contains(path, "profiles"))
+      return 2;
+    if (contains(path, "window_set"))
+      return 4;
+    if (contains(path, "delay_line"))
+      return 5;
+    return -1;
+  endfunction
+
+  function automatic void note_latency(input int role, input int cycles);
+    if (reads_timed[role] == 0 || cycles < latency_min[role])
+      latency_min[role] = cycles;
+    if (reads_timed[role] == 0 || cycles > latency_max[role])
+      latency_max[role] = cycles;
+    reads_timed[role]++;
+  endfunction
+
+endpackage
+
 module prach_tb;
 
   // ------------------------------------------------------------
@@ -64,6 +190,7 @@ module prach_tb;
   int     seed;
   longint watchdog_limit;
   int     errors;
+  logic   probes_expected;
 
   // ------------------------------------------------------------
   // Clocks and strobes
@@ -241,7 +368,7 @@ module prach_tb;
   // Errors and the end of a run
   // ------------------------------------------------------------
   function automatic int total_errors();
-    return errors + u_ahb.errors + u_long.errors + u_short.errors + u_report.errors;
+    return errors + u_ahb.errors + u_long.errors + u_short.errors + u_report.errors + bench_probes::errors;
   endfunction
 
   function automatic void fail(input string message);
@@ -249,7 +376,62 @@ module prach_tb;
     $display("ERROR %0.3f ns %s: %s", $realtime, test_name, message);
   endfunction
 
+  // Read latencies by macro role, gate inputs and core handshakes. The probe bench (+probes)
+  // must bind every gate and macro probe, and the workload must time a read of every role.
+  // The unit and handshake probes need the RTL hierarchy: where one of them is bound all
+  // must be, and every run makes core register accesses.
+  function automatic void report_probes();
+    string name;
+    string counts;
+    logic  hierarchy;
+    if (!probes_expected && !probes_bound())
+      return;
+
+    for (int gate = 0; gate < bench_probes::GATES; gate++)
+      if (bench_probes::gate_probes[gate] != 1)
+        fail($sformatf("%0d probes on the %s root gate, expected 1", bench_probes::gate_probes[gate],
+                       bench_probes::gate_name(gate)));
+
+    for (int role = 0; role < bench_probes::ROLES; role++) begin
+      name = bench_probes::role_name(role);
+      if (bench_probes::macro_probes[role] != bench_probes::role_macros(role))
+        fail($sformatf("%0d %s macros probed, expected %0d", bench_probes::macro_probes[role], name,
+                       bench_probes::role_macros(role)));
+      $display("FIGURE read_latency_%s_count %0d", name, bench_probes::reads_timed[role]);
+      if (bench_probes::reads_timed[role] > 0) begin
+        $display("FIGURE read_latency_%s_min %0d", name, bench_probes::latency_min[role]);
+        $display("FIGURE read_latency_%s_max %0d", name, bench_probes::latency_max[role]);
+      end else if (test_name == "workload") begin
+        fail($sformatf("no %s read timed in the workload", name));
+      end
+    end
+
+    hierarchy = bench_probes::input_probes.sum() + bench_probes::handshake_probes != 0;
+    if (!hierarchy) begin
+      $display("gated unit inputs and core register handshakes not checked: this design view is flat");
+      return;
+    end
+
+    counts = "";
+    for (int gate = 0; gate < bench_probes::GATES; gate++) begin
+      counts = {counts, $sformatf(" %s %0d", bench_probes::gate_name(gate), bench_probes::inputs_checked[gate])};
+      if (bench_probes::input_probes[gate] != bench_probes::gate_units(gate))
+        fail($sformatf("%0d inputs of %s units probed, expected %0d", bench_probes::input_probes[gate],
+                       bench_probes::gate_name(gate), bench_probes::gate_units(gate)));
+    end
+    $display("gated unit inputs checked against their root gates:%s", counts);
+
+    if (bench_probes::handshake_probes != 1)
+      fail($sformatf("%0d core register handshake probes, expected 1", bench_probes::handshake_probes));
+    $display("FIGURE core_handshakes %0d", bench_probes::requests_checked);
+    $display("core register handshakes: %0d requests and %0d responses held, %0d requests cut by an AHB reset",
+             bench_probes::requests_checked, bench_probes::responses_checked, bench_probes::requests_cut);
+    if (bench_probes::requests_checked == 0 || bench_probes::responses_checked == 0)
+      fail("no core register handshake checked");
+  endfunction
+
   task automatic finish_run();
+    report_probes();
     $display("FIGURE cycles %0d", cycle);
     if (total_errors() == 0) begin
       $display("BENCH PASS");
@@ -543,10 +725,11 @@ module prach_tb;
     rst_n = 1'b1;
     u_ahb.wait_reset_done();
     wait_core_ready("power-on reset");
-    x_check           = 1'b1;
-    u_report.checking = 1'b1;
-    u_long.checking   = 1'b1;
-    u_short.checking  = 1'b1;
+    x_check               = 1'b1;
+    bench_probes::started = 1'b1;
+    u_report.checking     = 1'b1;
+    u_long.checking       = 1'b1;
+    u_short.checking      = 1'b1;
   endtask
 
   // rst_n falls at a clk drive point. Port checks start after the synchronizer and run until a
@@ -671,11 +854,15 @@ module prach_tb;
     ahb_read(BUSY_COUNT, busy_before, OKAY);
     ahb_expect(FMT_STATUS, IDLE_BITS, IDLE_BITS | ERROR_BITS);
     repeat (200) @(posedge clk_drive);
-    idle_start = $realtime;
-    idle_check = 1'b1;
+    idle_start                = $realtime;
+    idle_check                = 1'b1;
+    bench_probes::idle_window = 1'b1;
     repeat (4000) @(posedge clk_drive);
-    idle_check = 1'b0;
-    idle_end   = $realtime;
+    idle_check                  = 1'b0;
+    idle_end                    = $realtime;
+    bench_probes::idle_window   = 1'b0;
+    bench_probes::idle_end_time = idle_end;
+    check_idle_gates();
     ahb_read(BUSY_COUNT, data, OKAY);
     if (data != busy_before)
       fail($sformatf("BUSY_COUNT moved from %0d to %0d with nothing queued", busy_before, data));
@@ -709,10 +896,55 @@ module prach_tb;
 
     // The counter is read on both sides of the window with the tail idle, so it must match exactly
     check_end(busy_before, 1'b1);
+    check_gate_opening();
     ahb_read(BUSY_COUNT, busy_after, OKAY);
     $display("BUSY_COUNT advanced by %0d over the window, %0.2f%% of its cycles",
              busy_after - busy_before, 100.0 * (busy_after - busy_before) / elapsed);
   endtask
+
+  // Any probe bound inside the design
+  function automatic logic probes_bound();
+    return bench_probes::gate_probes.sum() + bench_probes::macro_probes.sum() + bench_probes::input_probes.sum()
+         + bench_probes::handshake_probes != 0;
+  endfunction
+
+  // Every root gate must pass no edge in the idle window, whose power the idle figure takes. A
+  // missing gate probe fails at the end of the run.
+  function automatic void check_idle_gates();
+    if (!probes_expected && !probes_bound())
+      return;
+    for (int gate = 0; gate < bench_probes::GATES; gate++) begin
+      if (bench_probes::idle_edges[gate] != 0)
+        fail($sformatf("the %s root gate passed %0d clock edges in the idle window, where it must stay closed",
+                       bench_probes::gate_name(gate), bench_probes::idle_edges[gate]));
+    end
+  endfunction
+
+  // Each gate opens again after the idle window. Where the unit probes are bound, every unit
+  // input has been checked against its gate, and the lead of the gate over the first input
+  // after the window is printed.
+  function automatic void check_gate_opening();
+    real opened;
+    real first_input;
+    if (!probes_expected && !probes_bound())
+      return;
+    for (int gate = 0; gate < bench_probes::GATES; gate++) begin
+      opened      = bench_probes::first_edge_after_idle[gate];
+      first_input = bench_probes::first_input_after_idle[gate];
+      if (opened < 0.0) begin
+        fail($sformatf("the %s root gate stayed closed after the idle window", bench_probes::gate_name(gate)));
+      end else if (bench_probes::input_probes[gate] == 0) begin
+        $display("root gate %s: closed in the idle window, first edge %0.0f cycles after it",
+                 bench_probes::gate_name(gate), (opened - bench_probes::idle_end_time) / period_ns);
+      end else if (first_input < 0.0) begin
+        fail($sformatf("no input of the %s unit after the idle window", bench_probes::gate_name(gate)));
+      end else begin
+        $display("root gate %s: closed in the idle window, first edge %0.0f cycles after it, enabled %0.0f cycles before the unit's first input",
+                 bench_probes::gate_name(gate), (opened - bench_probes::idle_end_time) / period_ns,
+                 (first_input - opened) / period_ns + 1.0);
+      end
+    end
+  endfunction
 
   // ------------------------------------------------------------
   // Short latency
@@ -1593,6 +1825,7 @@ module prach_tb;
       case_directory = "tests/cases";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    probes_expected = $test$plusargs("probes");
     $display("run %s, clk %0.3f ns, seed %0d", test_name, period_ns, seed);
 
     if (test_name == "basic") begin
