@@ -58,6 +58,48 @@ proc feeding_net {leaf} {
   return $net
 }
 
+# --------------------------------------------------------------
+# Flip-flops left on trunk nets
+# --------------------------------------------------------------
+
+# The tree builder leaves the odd flip-flop on a net that also drives
+# buffers, at the end of a long trunk wire. In run 7 one such pin had
+# 79 ps of clock slew against the 60 ps limit and its inputs missed
+# hold. Each is moved to the nearest leaf net below its trunk.
+set trunk_sinks 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set buffers 0
+  set flops {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[string match BUF* $master]} { incr buffers }
+    if {[string match SDFH* $master]} { lappend flops $iterm }
+  }
+  if {!$buffers || ![llength $flops]} continue
+  set leaves [leaf_buffers [$net getName]]
+  foreach iterm $flops {
+    lassign [[$iterm getInst] getLocation] x y
+    set best {}
+    foreach leaf $leaves {
+      lassign [$leaf getLocation] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$best eq {} || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    if {$best eq {}} continue
+    $iterm disconnect
+    $iterm connect [[$best findITerm Y] getNet]
+    utl::info FLW 977 [format "%s moved from trunk %s to leaf %s, %.1f um away" \
+      [[$iterm getInst] getName] [$net getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+    incr trunk_sinks
+  }
+}
+utl::info FLW 978 "$trunk_sinks flip-flops moved from trunk nets to leaf nets"
+
 set macro_pins {}
 foreach entry $::prach_macro_clocks {
   lassign $entry name pin net_name
@@ -134,8 +176,11 @@ report_worst_slack -min
 # Repair at the slow and fast corners
 # --------------------------------------------------------------
 
+source [file join [file dirname [info script]] tree_sinks.tcl]
+prach_hold_tree_sinks
 repair_timing_helper
 detailed_placement
+prach_release_tree_sinks
 check_placement -verbose
 
 estimate_parasitics -placement
@@ -144,3 +189,4 @@ report_wns
 report_worst_slack -max
 report_worst_slack -min
 report_clock_skew
+prach_report_clock_slew 10

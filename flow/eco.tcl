@@ -1,27 +1,21 @@
 # ==============================================================
-# eco.tcl  Threshold-swap timing ECO on the routed database
+# eco.tcl  Timing ECO on the routed database
 # ==============================================================
 
 # Runs in the flow's environment (make eco) between detailed routing
-# and the final stage. It reads the routed database before the copy that
-# the final stage takes, so that it can run again on the same input, and
-# writes 5_4_eco.odb, which becomes 5_route.odb.
+# and the final stage, on parasitics that eco_extract.tcl wrote from
+# the same database in a session of its own. It writes 5_4_eco.odb,
+# which becomes 5_route.odb.
 #
-# The kit's LVT and SLVT cells share their outline and pins, so a swap
-# between them changes no wire. Setup misses get SLVT on their paths,
-# hold misses LVT where the path has setup slack to spare. An ECO that
-# adds cells needs detailed routing again: in run 7 the router, started
-# on the routed database with 799 nets ripped up, reported two million
-# violations in its first pass, so that form is not used.
+# Setup misses get SLVT on their paths, which changes no wire because
+# the kit's LVT and SLVT cells share outline and pins. Hold misses left
+# after that get a delay buffer in front of the endpoint. Only the new
+# cells are legalized, and only the nets they cut are routed again.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 set_propagated_clock [all_clocks]
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco.spef
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_input.spef
 }
 
 set setup_spare 30.0
@@ -108,10 +102,103 @@ for {set pass 0} {$pass < 10} {incr pass} {
 }
 
 utl::info FLW 981 "$setup_swaps cells to SLVT for setup, $hold_swaps cells to LVT for hold"
-report_slack "After the ECO"
-report_tns
-report_worst_slack -max
-report_worst_slack -min
+report_slack "After the swaps"
+
+# --------------------------------------------------------------
+# Hold buffers
+# --------------------------------------------------------------
+
+# A buffer goes in front of each endpoint that still misses hold, where
+# the endpoint's setup slack can pay for it. The new net and the cut
+# net lose their extracted parasitics, so each pass times them with pin
+# loads only.
+set hold_buffer BUFx2_ASAP7_75t_L
+set hold_target 2.0
+set buffer_cost 45.0
+set added {}
+
+proc hold_endpoints {target} {
+  set pins {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000 \
+                  -endpoint_path_count 1 -slack_max $target] {
+    lappend pins [get_full_name [get_property $path endpoint]]
+  }
+  return [lsort -unique $pins]
+}
+
+for {set pass 0} {$pass < 4} {incr pass} {
+  set inserted 0
+  foreach name [hold_endpoints $hold_target] {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+      utl::warn FLW 984 "Hold endpoint $name is a port and gets no buffer"
+      continue
+    }
+    set setup [get_property $pin slack_max]
+    if {$setup eq "" || $setup < $buffer_cost} {
+      utl::warn FLW 985 "Hold endpoint $name has $setup ps of setup slack, no buffer"
+      continue
+    }
+    set iterm [[ord::get_db_block] findITerm $name]
+    set net [$iterm getNet]
+    lassign [[$iterm getInst] getLocation] x y
+    set buffer [insert_buffer -buffer_cell $hold_buffer -net [get_nets [$net getName]] \
+      -load_pins $pin -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_hold -net_name eco_hold_net]
+    lappend added [get_full_name $buffer]
+    incr inserted
+  }
+  if {!$inserted} break
+}
+utl::info FLW 982 "[llength $added] hold buffers inserted"
+report_slack "After the hold buffers"
+
+# --------------------------------------------------------------
+# Legalize and route the touched nets
+# --------------------------------------------------------------
+
+set block [ord::get_db_block]
+if {[llength $added]} {
+  remove_fillers
+  global_route -start_incremental
+
+  # Only the new cells may move
+  set locked {}
+  foreach inst [$block getInsts] {
+    set status [$inst getPlacementStatus]
+    if {$status in {PLACED FIRM} && [lsearch -exact $added [$inst getName]] < 0} {
+      lappend locked [list $inst $status]
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach item $locked {
+    [lindex $item 0] setPlacementStatus [lindex $item 1]
+  }
+  check_placement -verbose
+
+  set touched {}
+  foreach name $added {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      dict set touched [$net getName] $net
+    }
+  }
+  foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  utl::info FLW 983 "[dict size $touched] nets routed again"
+
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+}
 
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
 file copy -force $::env(RESULTS_DIR)/5_4_eco.odb $::env(RESULTS_DIR)/5_route.odb
