@@ -185,7 +185,8 @@ signoff-function:
 # command and the project's own checks. The command runs beside the
 # checks, every check runs even after a failure, and the target fails
 # if any of them did.
-OWN_CHECKS := check-shape check-floorplan check-cells check-clocks check-scan check-reset-x check-idle-power
+OWN_CHECKS := check-shape check-floorplan check-cells check-clocks check-scan check-reset-x check-idle-power \
+              check-read-latency
 
 signoff: finish
 	$(MAKE) handoff

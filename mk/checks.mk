@@ -3,8 +3,9 @@
 # ==============================================================
 
 .PHONY: checks test-checks cell-models \
-        check-scan check-idle-power check-cells check-clocks check-reset-x \
-        test-check-scan test-check-idle-power test-check-cells test-check-clocks test-check-reset-x
+        check-scan check-idle-power check-read-latency check-cells check-clocks check-reset-x \
+        test-check-scan test-check-idle-power test-check-read-latency test-check-cells test-check-clocks \
+        test-check-reset-x
 
 CHECKS        := $(BUILD)/checks
 CHECK_THREADS := 4
@@ -31,9 +32,10 @@ expect_failure = if $(1) > $(2) 2>&1; then \
 	  echo "$@: PASS, the check failed on $(3)"; \
 	fi
 
-checks: check-scan check-idle-power check-cells check-clocks check-reset-x
+checks: check-scan check-idle-power check-read-latency check-cells check-clocks check-reset-x
 
-test-checks: test-check-scan test-check-idle-power test-check-cells test-check-clocks test-check-reset-x
+test-checks: test-check-scan test-check-idle-power test-check-read-latency test-check-cells test-check-clocks \
+             test-check-reset-x
 
 # --------------------------------------------------------------
 # Cell models from the kit's Liberty
@@ -126,6 +128,42 @@ test-check-idle-power: platform
 	  POWER_IDLE_SAIF=$(POWER_WORK)/idle.saif POWER_BUSY_SAIF=$(POWER_WORK)/busy.saif \
 	  timeout 1800 openroad -exit -no_init -threads $(CHECK_THREADS) scripts/check_idle_power.tcl, \
 	  $(CHECK_TESTS)/power_missing.log,a missing SPEF,'cannot read $(CHECK_TESTS)/missing.spef')
+
+# --------------------------------------------------------------
+# Macro read latency on the RTL and the netlist
+# --------------------------------------------------------------
+
+# The probe bench's workload runs in Verilator on the RTL and on the
+# netlist, which binds the gate and latency probes to the kit's clock
+# gate and the macro models by module name. Every macro role must be
+# timed on both, with the RTL's max latency on the netlist.
+LATENCY_NETLIST        ?= $(FINAL_NETLIST)
+LATENCY_MODELS         ?= tb/models
+LATENCY_NETLIST_MODELS ?= $(LATENCY_MODELS)
+LATENCY_WORK           ?= $(CHECKS)/read_latency
+
+check-read-latency: cell-models
+	LATENCY_NETLIST=$(LATENCY_NETLIST) LATENCY_MODELS=$(LATENCY_MODELS) LATENCY_NETLIST_MODELS=$(LATENCY_NETLIST_MODELS) \
+	LATENCY_WORK=$(LATENCY_WORK) CELL_MODELS=$(CELL_MODELS) CHECK_THREADS=$(CHECK_THREADS) \
+	  scripts/check_read_latency.sh
+
+# The netlist's 128x64 register files get one more output register,
+# then the netlist is missing
+test-check-read-latency: cell-models
+	rm -rf $(CHECK_TESTS)/latency_models
+	mkdir -p $(CHECK_TESTS)/latency_models
+	cp tb/models/*.v $(CHECK_TESTS)/latency_models/
+	sed -i -e 's/rdata_out <=/rdata_early <=/' -e 's/^  integer i;/  integer i;\n  reg [63:0] rdata_early;/' \
+	  -e 's/^endmodule/  always @(posedge rclk)\n    rdata_out <= rdata_early;\n\nendmodule/' \
+	  $(CHECK_TESTS)/latency_models/fakeregfile_128x64.v
+	grep -q '^    rdata_out <= rdata_early;' $(CHECK_TESTS)/latency_models/fakeregfile_128x64.v
+	$(call expect_failure,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-read-latency \
+	  LATENCY_NETLIST=$(LATENCY_NETLIST) LATENCY_NETLIST_MODELS=$(CHECK_TESTS)/latency_models \
+	  LATENCY_WORK=$(CHECK_TESTS)/read_latency,$(CHECK_TESTS)/latency_register.log,a netlist whose 128x64 register files read in two cycles, \
+	  'delay_lines max latency is 2 cycles on the netlist against 1 on the RTL')
+	$(call expect_failure,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-read-latency \
+	  LATENCY_NETLIST=$(CHECK_TESTS)/missing.v LATENCY_WORK=$(CHECK_TESTS)/read_latency,$(CHECK_TESTS)/latency_missing.log,a missing netlist, \
+	  'cannot read $(CHECK_TESTS)/missing.v')
 
 # --------------------------------------------------------------
 # SLVT share of the cells
