@@ -13,47 +13,130 @@ Terek-PRACH Integration Notes
 Terek-PRACH is a hard block, one flat level named ``prach`` with top module
 ``prach_top``. The node chip places three instances, one per sector carrier.
 Each instance takes the bins of its front-end FFTs on the west edge, feeds a
-report consumer on the east edge, and has a slave port on the AHB-Lite
-fabric on the south edge. The Terek-PRACH Specification covers the block's
-function, clocks, timing and floorplan, and the Terek-PRACH Interface its
-ports, records and registers.
+report consumer on the east edge, and is a slave on the AHB-Lite fabric on
+the south edge. The three instances are identical and share one set of
+views. The Terek-PRACH Specification covers the block's function, clocks,
+timing and floorplan, and the Terek-PRACH Interface its ports, records and
+registers.
+
+The block is not signed off yet. Figures below name the run that gave them.
+Run 7 is the latest whole sign-off run, and it ended SIGNOFF FAIL with the
+misses listed in section 12. Each hand-off states the run and the commit
+that made it in its manifest (section 10).
+
+
+2 Outline
+=========
 
 The outline is a 1.6:1 rectangle, fixed at RTL freeze from the frozen
-netlist's cell area at 52% utilization, with a 2.16 um margin on each side.
-The die is 262.224 x 165.510 um (43,400.7 um2) and the core 257.904 x
-161.190 um.
+netlist's cell area at 52% utilization. It does not change in later runs.
+Its figures are given below.
+
+=========================  =======================  ====================
+Figure                     Value                    Source
+=========================  =======================  ====================
+die, width x height        262.224 x 165.510 um     frozen at RTL freeze
+die area                   43,400.7 um2             frozen at RTL freeze
+core, width x height       257.904 x 161.190 um     frozen at RTL freeze
+margin, die to core        2.160 um on each side    frozen at RTL freeze
+origin                     lower-left corner, 0 0   abstract
+=========================  =======================  ====================
+
+The abstract's SIZE and the GDS top cell's extent are both the die, and the
+hand-off check holds them equal. The block has been built and checked in
+the R0 orientation only. The orientations MX, MY and R180 keep every pin
+on its layer's routing direction. A rotation by 90 degrees does not, and
+must not be used.
 
 
-2 Clocks and resets
-===================
+3 Pins
+======
 
-The chip provides the clocks and resets below.
+Each interface has one prefix and one edge. The pins are placed as below (S
+is the scan chain count, 48 in run 7).
 
-===============  ==========================  ==========================  ================================================
-Pin              Functional mode             Shift mode                  Requirement
-===============  ==========================  ==========================  ================================================
-``clk``          1.0625 GHz                  100 MHz from the tester     free-running during ``rst_n``
-``hclk``         250 MHz fabric clock        100 MHz from the tester     any phase and frequency ratio to ``clk``
-``rst_n``        core reset, active low      held high                   asynchronous, at least 16 ``clk`` cycles
-``ahb_hresetn``  fabric HRESETn, active low  held high                   released on an ``hclk`` rising edge
-===============  ==========================  ==========================  ================================================
+======  ============================================================  =====  =====
+Edge    Pins                                                          Count  Layer
+======  ============================================================  =====  =====
+west    ``in_l_*`` in the upper half, ``in_s_*`` in the lower half      262  M4
+east    ``rpt_*``, beside the middle band                                66  M4
+south   ``clk``, ``rst_n`` and ``hclk`` at the centre, AHB-Lite          90  M5
+        requests to their west and responses to their east
+north   ``scan_en``, ``scan_in[S-1:0]`` and ``scan_out[S-1:0]``          97  M5
+        along the whole edge
+======  ============================================================  =====  =====
 
-Each clock enters at the centre of the south edge and is timed with the
-block's clock tree, which its Liberty model includes. The port
-budgets of the Terek-PRACH Specification, section 8.3, are the chip's share
-of each cycle, counted from the mean clock arrival at the block's port
-registers. The chip's paths to and from the block must fit those budgets in
-both directions.
+On the west edge the pins of each ingest port lie in the longest span of
+its half that no macro within 5 um of the edge covers, and on the east edge
+the report pins lie in the longest such span of the whole edge, so that
+each pin escapes on M4 without crossing a macro. On the south edge they lie in the gap that the
+south macro row leaves at its centre. ``rst_n``, ``clk`` and ``hclk`` sit in
+that order within 1 um of the gap's centre. The scan pins keep 2 um from
+the die corners. The exact pin shapes are in the abstract of each hand-off.
 
-All flip-flops in the block use a synchronous reset, so ``clk`` must run
-while ``rst_n`` is low, and ``hclk`` while ``ahb_hresetn`` is low. Each reset
-may be applied alone. A core reset alone clears the block's configuration and
-leaves the AHB port answering. An AHB reset alone leaves processing and
-reports running.
+The west edge is the busiest, with 262 pins along 132 um (a mean pitch of
+0.50 um on M4, whose track pitch is 0.048 um). The chip must leave room in
+front of each west edge to escape those pins on M4. The block does not
+specify the channel between instances.
+
+Each instance is one AHB-Lite slave. ``ahb_haddr`` has 12 bits, so each
+instance takes a 4 KB window of the fabric's address map and its own
+``ahb_hsel``.
 
 
-3 Reset sequence
-================
+4 Clocks
+========
+
+The chip provides the clocks below. They are asynchronous to each other.
+
+===========  ===========  ==============  ============================================
+Pin          Functional   Shift           Requirement
+===========  ===========  ==============  ============================================
+``clk``      1.0625 GHz   100 MHz         free-running while ``rst_n`` is low
+``hclk``     250 MHz      100 MHz         any phase and frequency ratio to ``clk``
+===========  ===========  ==============  ============================================
+
+Both clocks enter on the south edge and are distributed by the block's own
+clock tree. The block's timing uses 28 ps of setup and 8 ps of hold
+uncertainty and a 5% derate on cells and wires (10% on the macros). The
+insertion delays from the clock pins to the registers at the slow corner
+were as below. The ``clk`` figures come from the whole sign-off run on the
+extracted layout, the ``hclk`` figures from a diagnostic session on the
+placed clock tree before repair.
+
+=========  ===============  ==========  =====================================
+Clock      Range (ps)       Mean (ps)   Run
+=========  ===============  ==========  =====================================
+``clk``    297.6 to 367.8   329.7       run 7, sign-off, extracted
+``hclk``   99.4 to 102.9    101.1       run 7, placed tree before repair
+=========  ===============  ==========  =====================================
+
+The ``clk`` port registers lay within 37.9 ps of the clock's mean arrival in
+run 7, against the block's limit of 47 ps. The Liberty views carry the
+insertion as clock-tree path arcs and as part of each port arc, so the
+chip's static timing sees it without further input. Fast-corner insertion
+is in the fast Liberty view and is not recorded in the runs.
+
+
+5 Resets
+========
+
+The chip provides the two resets below.
+
+===============  ======  =============================================  ==============
+Pin              Active  Requirement                                    Shift mode
+===============  ======  =============================================  ==============
+``rst_n``        low     asynchronous, at least 16 ``clk`` cycles,      held high
+                         with ``clk`` running
+``ahb_hresetn``  low     released on an ``hclk`` rising edge, timed     held high
+                         as an AHB-Lite input
+===============  ======  =============================================  ==============
+
+All flip-flops use a synchronous reset, so ``clk`` must run while ``rst_n``
+is low, and ``hclk`` while ``ahb_hresetn`` is low. ``rst_n`` passes a
+three-stage synchronizer inside the block. Each reset may be applied alone.
+A core reset alone clears the block's configuration and leaves the AHB port
+answering. An AHB reset alone leaves processing and reports running.
 
 The sequence below brings an instance up.
 
@@ -73,74 +156,159 @@ configured again. After a core reset alone, STATUS.CORE_RESET_SEEN reads 1
 until software clears it.
 
 
-4 Pins
-======
+6 Port budgets
+==============
 
-Each interface has one prefix and one edge. The pins are placed as below.
+The port budgets are the chip's share of each cycle, counted from the mean
+clock arrival at the block's port registers. They apply in both directions,
+so a ready signal is held to the same delay as the data it qualifies. The
+block was signed off against the figures below, with every input driven by a
+``BUFx4_ASAP7_75t_L`` and every output loaded with 5 fF.
 
-======  =======================================================  =====
-Edge    Pins                                                     Layer
-======  =======================================================  =====
-west    ``in_l_*`` in the upper half, ``in_s_*`` in the lower    M4
-        half
-east    ``rpt_*`` in the middle half of the edge                 M4
-south   ``clk``, ``rst_n`` and ``hclk`` at the centre, AHB-Lite  M5
-        requests to their west and responses to their east
-north   ``scan_en``, ``scan_in[S-1:0]``, ``scan_out[S-1:0]``     M5
-======  =======================================================  =====
+==========================  =====  ========  ======  ===================================
+Interface                   Mode   Clock     Budget  Left in the block after uncertainty
+==========================  =====  ========  ======  ===================================
+``in_l_*``, ``in_s_*``      func   ``clk``   376 ps  537 ps
+``rpt_*``                   func   ``clk``   423 ps  490 ps
+``ahb_*``                   func   ``hclk``  2.0 ns  1.972 ns
+every port                  shift  both      3.0 ns  6.972 ns
+==========================  =====  ========  ======  ===================================
 
-Signals route inside the block on M1 to M7. M8 and M9 carry only the
-block's supply, so chip signals do not route over the block.
+The block assumes the following outside those budgets.
+
+* Hold is checked with a minimum delay of 0 on every port. The chip keeps
+  each input stable until the block's mean port-register clock arrival, and
+  needs no hold time on the block's outputs beyond that arrival.
+* All outputs come from flip-flops and all data inputs are registered at
+  the edge. Three groups of inputs act in the cycle they arrive:
+  ``rpt_ready``, ``ahb_hsel`` with ``ahb_htrans`` and ``ahb_hready``, and
+  ``in_x_valid`` with ``in_x_last``. Their budgets are the same as the
+  data's.
+* ``rst_n`` is asynchronous and has no budget. The block bounds its own
+  path from the pin to the synchronizer to 941 ps.
+* ``scan_en``, ``scan_in`` and ``scan_out`` change only in shift. In the
+  functional mode their paths are bounded to ten core cycles (9.41 ns).
+* No path crosses between ``clk`` and ``hclk`` at the pins. Inside the
+  block, crossings pass only through the synchronizer and handshake
+  wrappers listed in the Terek-PRACH Specification, section 2.4.
+
+The Liberty views are written from the functional constraints without an
+input driver, so the chip's own drivers apply at its level. They describe
+the functional mode alone, so the chip takes shift-mode timing across the
+block from the netlist and the SPEF.
 
 
-5 Power
+7 Power
 =======
 
-The block has one supply, with VDD and VSS pins on its M9 straps, which are
-1.6 um wide at a 10.8 um pitch over the whole core. The chip's grid connects
-to all M9 straps.
+7.1 Supply pins and grid
+------------------------
 
-The block's static drop is at most 2.5% of the supply on each rail, from its
-M9 pins to each cell and macro. This is the block's own share of the chip's
-drop. The chip's grid adds its drop up to the block's pins, so the chip keeps
-that drop within its total limit less 2.5%. The block's figure is analysed
-at the typical corner, with the standard-cell power of the sustained
-workload and 2.0 mW for each 256x64 macro and 1.2 mW for each 1R1W macro at
-full access rate (42.4 mW for the 24 macros).
+The block has one supply, with VDD and VSS pins on its M9 straps. The grid
+that run 7 was built with (``flow/pdn.tcl``) is given below. Each strap layer
+carries VDD and VSS as a pair, with the spacing given between the two straps
+of a pair. Offsets count from the core's lower-left corner.
 
-Power and static drop need the routed netlist and have not been measured
-yet.
+=====  ==============  ==========  ============  ==========  ===========
+Layer  Shape           Width (um)  Spacing (um)  Pitch (um)  Offset (um)
+=====  ==============  ==========  ============  ==========  ===========
+M1     rails on rows   0.018       --            0.54        0
+M2     rails on rows   0.018       --            0.54        0
+M5     straps          0.12        0.072         5.4         0.300
+M6     straps          0.288       0.096         10.8        0.513
+M8     straps          1.6         0.5           10.8        2.0
+M9     straps, pins    1.6         0.5           10.8        2.0
+=====  ==============  ==========  ============  ==========  ===========
+
+Vias join M1 to M2, M2 to M5, M5 to M6, M5 to M8 (stacked, with V6 and V7
+cuts at a 0.078 um pitch) and M8 to M9 (V8 cuts at a 0.114 um pitch). M7
+carries no supply. The macros' M4 supply bars are joined where the M5 straps
+cross them.
+
+The M9 straps run north to south over the whole core height. The chip's
+grid must contact every M9 strap of each instance. In the kit's layer stack
+the only layer above M9 is the Pad layer, so the contact is made with V9
+from the chip's Pad-layer straps.
+
+7.2 Static drop
+---------------
+
+The block's static drop is at most 2.5% of the supply on each rail (17.5 mV
+at the typical corner's 0.70 V), from its M9 pins to each cell and macro.
+This is the block's own share of the chip's drop. The chip's grid adds its
+own drop up to the block's pins, so the chip must keep that drop within its
+total limit less 2.5%. The block's figure is analysed at the typical corner
+with the standard-cell power of the sustained workload and 2.0 mW for each
+256x64 macro and 1.2 mW for each 1R1W macro at full access rate (42.4 mW for
+the 24 macros).
+
+The figures below come from run 7. They rest on typical-only macro views
+and are estimates.
+
+=========================================  ===================================
+Figure                                     Run 7
+=========================================  ===================================
+static drop, VSS                           2.509% (17.6 mV), over the limit,
+                                           at the IFFT tail delay line near
+                                           the north edge
+static drop, VDD                           within 2.5%
+power, sustained workload, typical         186.4 mW
+current at 0.70 V                          about 266 mA per instance
+three instances                            about 559 mW
+idle over sustained standard-cell power    10.3%
+=========================================  ===================================
+
+The idle figure matters for the node's low-traffic energy budget. The
+block's root clock gates stop all units but the ingest front ends, the
+arbiter and the synchronizers when no occasion is queued.
 
 
-6 Scan
+8 Scan
 ======
 
-The block has full scan. ``scan_en`` selects shift, ``scan_in[S-1:0]`` and
-``scan_out[S-1:0]`` are the chain ends, and S is set at the first synthesis.
-Each chain holds at most 350 flip-flops and lies in one clock domain, so a
-chain shifts on either ``clk`` or ``hclk``. The kit's scan flip-flop has only
-an inverted output, so the chains invert. The scan definition that comes
-with the netlist gives each chain's order and polarity.
+The block has full scan. ``scan_en`` selects shift, and ``scan_in[S-1:0]``
+and ``scan_out[S-1:0]`` are the chain ends. Each chain holds at most 350
+flip-flops and lies in one clock domain, so a chain shifts on either ``clk``
+or ``hclk``. In run 7 the block had 48 chains (S = 48) holding 13,353
+flip-flops, the longest 298. The 94 flip-flops of ``hclk`` are stitched
+last, onto the highest scan port (``scan_in[47]`` to ``scan_out[47]``),
+which the constraints time on ``hclk``. The scan definition that comes with
+the netlist names each chain's clock as its partition and gives its order.
+The kit's scan flip-flop has only an inverted output, so the chains invert,
+and the scan definition states for each chain whether a bit leaves
+``scan_out`` inverted.
 
-The block has 48 chains (S = 48). In the latest placement (run 5), 47
-chains on ``clk`` hold 13,259 flip-flops, at most 283 each, and
-``scan_in[47]`` to ``scan_out[47]`` holds the 94 flip-flops of ``hclk``.
-
-The block is signed off in two modes. The func constraints hold ``scan_en`` at
-0. In shift, both clocks run at 100 MHz with a 3.0 ns port budget, and the
-constraints leave ``scan_en`` free, because a clock gate whose test enable is
-held at 1 passes no edge in static timing. The tester holds ``scan_en`` at 1
-while shifting. The root clock gates take ``scan_en`` as their test enable, so
-gated flip-flops shift too. Capture runs the functional paths at the shift
-frequency, which the func mode's timing covers. Paths between the two clock
-domains pass only through synchronizers and are not timed, so test generation
-masks captures across them.
+The block is signed off in two modes. The func constraints hold ``scan_en``
+at 0. In shift, both clocks run at 100 MHz with a 3.0 ns port budget, and
+the constraints leave ``scan_en`` free, because a clock gate whose test
+enable is held at 1 passes no edge in static timing. The tester holds
+``scan_en`` at 1 while shifting. The root clock gates take ``scan_en`` as
+their test enable, so gated flip-flops shift too. Capture runs the
+functional paths at the shift frequency, which the func mode's timing
+covers. Paths between the two clock domains pass only through
+synchronizers and are not timed, so test generation masks captures across
+them. The chip hooks the 97 north-edge scan pins of each instance to its
+own chains or test controller.
 
 
-7 Hand-off views
-================
+9 Keep-outs
+===========
 
-The views below are built by the project's Makefile from a clean checkout.
+The abstract obstructs every layer from M1 to M9 over the extent of the
+block's own shapes on that layer, so the chip routes nothing across the
+block. Chip cells, macros and fill stay outside the die. The 2.16 um margin
+between die and core belongs to the block. The chip reaches the signal pins
+from outside the die on their own layer (M4 on the west and east edges, M5
+on the south and north edges), and the supply pins from above through V9.
+Inside the block every macro keeps a 1.0 um halo free of standard cells,
+which concerns the chip only as part of the block's own layout.
+
+
+10 Hand-off views
+=================
+
+The views below are built by ``make handoff`` from the final database of a
+run.
 
 =========================  ====================================================================
 View                       Content
@@ -148,24 +316,38 @@ View                       Content
 GDS                        layout of the block, with the macros referenced by name
 LEF                        abstract with outline, signal pins on M4 and M5, supply pins on M9
                            and routing obstructions
-Liberty                    timing model of the block at the slow, typical and fast corners
+Liberty                    timing model of the block at the slow (SS, 0.63 V, 100 C), typical
+                           (TT, 0.70 V, 25 C) and fast (FF, 0.77 V, 0 C) corners
 netlist                    final Verilog netlist with scan, and the scan definition
 SPEF                       parasitics extracted from the routed block
-SDC                        constraints of each mode (func and shift)
+SDC                        constraints of each mode (func and shift), written from the final
+                           database with every port delay resolved to its reference register,
+                           so that they read without the project's tools
 technology set-up script   ``scripts/setup_platform.sh``, which builds the run-time platform
+manifest                   ``MANIFEST``, with the run, the commit and each view's size and
+                           SHA-256
 =========================  ====================================================================
 
+The views are held to each other before the manifest is written
+(``make handoff-check``). The netlist, the three Liberty views and the
+abstract must give the same signal pins with the same directions, the
+abstract's supply pins must be VDD and VSS on M9, the abstract's outline
+must equal the GDS top cell's extent, and the scan definition must list
+every scan flip-flop of the database. ``make test-handoff-views`` shows
+the check failing on a renamed pin, a flipped direction, an outline
+mismatch and truncated or missing views. The manifest's commit carries the
+suffix ``-dirty`` when the checkout that wrote the views had changes.
+
 The kit ships its memory macros as abstracts, with LEF, Liberty and a
-behavioural model but no layout. The block's GDS therefore references the 24
-macros by name, and the chip's stream-out merges their layout from the
-memory release. The macros' Liberty has only a typical view, so timing
-through them is an estimate, and sign-off derates them by 10%. The project's
-own behavioural models of the three shapes, in which a write replaces the
-word, serve chip-level simulation better than the kit's.
+behavioural model but no layout. The block's GDS therefore references the
+24 macros by name, and the chip's stream-out merges their layout from the
+memory release. The project's own behavioural models of the three shapes,
+in which a write replaces the word, serve chip-level simulation better than
+the kit's.
 
 
-8 Memory release
-================
+11 Memory release
+=================
 
 The block uses three shapes of the new memory release, 24 macros in all,
 which is the release's cap, and none of the withdrawn 256x128 single-port
@@ -186,3 +368,40 @@ remains. The flow and sign-off read only that platform, and
 ``scripts/check_shape.py`` shows the shape absent from the platform and from
 all netlists. The chip should build its own platform the same way, so that
 no chip view can name the withdrawn shape.
+
+
+12 Limitations and open items
+=============================
+
+The items below stand as of run 7. Each miss of the sign-off run is listed
+with its figure in ``signoff/pending``.
+
+=====================================  ==========================================================
+Item                                   State
+=====================================  ==========================================================
+sign-off verdict                       SIGNOFF FAIL in run 7, not signed off
+hold                                   7.6 ps short at FF on ``in_s_data`` into the short ingest
+                                       edge registers, 1.3 ps at SS on one scan input (run 7)
+static drop                            VSS 2.509% against 2.5% (run 7)
+DRC and routing markers                33,813 DRC and 10,671 routing markers from the sign-off
+                                       checker, and 11 database shapes on M2 missing from the
+                                       GDS (run 7)
+crossings                              4,714 crossings between ``clk`` and ``hclk`` not yet
+                                       listed for the sign-off crossing check (run 7)
+clock and data slew                    one clock pin at 79.1 ps against 60 ps at TT, three data
+                                       pins over 0.32 ns at SS (run 7)
+power grid                             section 7.1 gives run 7's grid, and the next run adds M7
+                                       straps between M6 and M8
+macro views                            typical-only Liberty, derated by 10%, so timing and power
+                                       through the macros are estimates
+macro layout                           none in the kit, merged by the chip from the memory
+                                       release
+antenna                                the kit's LEF has no antenna rules, so the abstract
+                                       carries no antenna figures and antenna effects on chip
+                                       nets into the block are not judged
+SDC files                              the mode files take the mean port-register arrival from
+                                       the sign-off command's ``sdc.tcl``, so reading them
+                                       outside this installation needs that file or a
+                                       replacement of ``at_mean_arrival``
+channel between instances              not specified by the block
+=====================================  ==========================================================

@@ -15,9 +15,19 @@ HANDOFF_SPEF       ?= $(RESULTS)/6_final.spef
 HANDOFF_PARASITICS ?= extract
 HANDOFF_JOBS       ?= 4
 
+# The manifest names the run and the commit of the checkout that wrote
+# the views. The caller gives the run, for example HANDOFF_RUN=r08.
+HANDOFF_RUN        ?= $(shell git describe --tags --always 2>/dev/null)
+HANDOFF_COMMIT      = $(shell git rev-parse HEAD)$(if $(shell git status --porcelain 2>/dev/null),-dirty)
+HANDOFF_MANIFEST   := $(HANDOFF_DIR)/MANIFEST
+
+# KLayout's Python module reads the GDS for the check
+HANDOFF_PYTHON     ?= $(or $(PYTHON_EXE),python3)
+
 HANDOFF_CORNERS    := slow typical fast
 HANDOFF_LIBERTY    := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/prach_$(corner).lib)
-HANDOFF_SDC        := $(addprefix $(HANDOFF_DIR)/,prach_func.sdc prach_shift.sdc prach_flow.sdc)
+HANDOFF_MODES      := func shift
+HANDOFF_SDC        := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/prach_$(mode).sdc)
 HANDOFF_FILES      := $(HANDOFF_DIR)/prach.gds $(HANDOFF_DIR)/prach.lef $(HANDOFF_LIBERTY) \
                       $(HANDOFF_DIR)/prach.v $(HANDOFF_DIR)/prach.scandef $(HANDOFF_DIR)/prach.spef \
                       $(HANDOFF_SDC) $(HANDOFF_DIR)/setup_platform.sh
@@ -31,7 +41,8 @@ HANDOFF_LIBS_fast    := FAST_LIB_FILES
 HANDOFF_SESSION = openroad -exit -no_init -no_splash -threads 1
 HANDOFF_LOG     = $(HANDOFF_DIR)/logs
 
-.PHONY: handoff handoff-views handoff-check
+.PHONY: handoff handoff-views handoff-check test-handoff-check test-handoff-views test-handoff-faults \
+        test-handoff-sdc
 
 # --------------------------------------------------------------
 # Views
@@ -40,9 +51,12 @@ HANDOFF_LOG     = $(HANDOFF_DIR)/logs
 # The views are written side by side, each session on one thread
 HANDOFF_MAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
+# A manifest is written only for views that passed the check
 handoff: platform
+	rm -f $(HANDOFF_MANIFEST)
 	$(HANDOFF_MAKE) -j$(HANDOFF_JOBS) handoff-views
 	$(HANDOFF_MAKE) handoff-check
+	$(HANDOFF_MAKE) $(HANDOFF_MANIFEST)
 
 handoff-views: $(HANDOFF_FILES)
 
@@ -81,39 +95,122 @@ $(HANDOFF_DIR)/prach_%.lib: $(HANDOFF_ODB) $(HANDOFF_DIR)/.source scripts/handof
 	PRACH_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules PRACH_SET_RC=$(PLATFORM_DIR)/setRC.tcl \
 	  $(HANDOFF_SESSION) scripts/handoff_liberty.tcl 2>&1 | tee $(HANDOFF_LOG)/liberty_$*.log
 
-# The mode files read prach_flow.sdc from their own folder
-$(HANDOFF_DIR)/%.sdc: constraints/%.sdc $(HANDOFF_DIR)/.source
-	cp $< $@
+# One session for each mode, at the slow corner. The mode file is read
+# as the flow reads it once the tree is built, so that at_mean_arrival
+# names a reference register for each port delay, and write_sdc writes
+# the result without the sign-off installation.
+sdc_design = PRACH_LIBS="$$($(ORFS) $(addprefix print-,$(HANDOFF_LIBS_slow)))" PRACH_ODB=$(HANDOFF_ODB) \
+	  PRACH_PARASITICS=$(HANDOFF_PARASITICS) PRACH_SET_RC=$(PLATFORM_DIR)/setRC.tcl
+
+$(HANDOFF_DIR)/prach_%.sdc: $(HANDOFF_ODB) $(HANDOFF_SPEF) $(HANDOFF_DIR)/.source scripts/handoff_sdc.tcl \
+                            constraints/prach_%.sdc constraints/prach_flow.sdc
+	PRACH_STEP=write PRACH_MODE=$* PRACH_SDC=constraints/prach_$*.sdc PRACH_HANDOFF_SDC=$@ \
+	PRACH_FIGURES=$(HANDOFF_DIR)/work/prach_$*.figures PRACH_WORK=$(HANDOFF_DIR)/work PRACH_SPEF=$(HANDOFF_SPEF) \
+	$(sdc_design) $(HANDOFF_SESSION) scripts/handoff_sdc.tcl 2>&1 | tee $(HANDOFF_LOG)/sdc_$*.log
 
 $(HANDOFF_DIR)/setup_platform.sh: scripts/setup_platform.sh $(HANDOFF_DIR)/.source
 	cp -p $< $@
 
 # --------------------------------------------------------------
+# Manifest
+# --------------------------------------------------------------
+
+$(HANDOFF_DIR)/.release: handoff-source-changed
+	mkdir -p $(HANDOFF_DIR)
+	release='$(HANDOFF_RUN) $(HANDOFF_COMMIT)'; \
+	echo "$$release" | cmp -s - $@ || echo "$$release" > $@
+
+$(HANDOFF_MANIFEST): $(HANDOFF_FILES) $(HANDOFF_DIR)/.release $(HANDOFF_DIR)/.source scripts/handoff_manifest.sh
+	scripts/handoff_manifest.sh $@ $(HANDOFF_DIR)/.release $(HANDOFF_DIR)/.source $(HANDOFF_FILES)
+
+# --------------------------------------------------------------
 # Check
 # --------------------------------------------------------------
 
-# The Liberty views are read alone in OpenSTA, then with the abstract
-# and the scan definition against the database in OpenROAD.
+# The Liberty views are read alone in OpenSTA and held, with the
+# abstract and the GDS, to the netlist's ports. OpenROAD then reads the
+# abstract and the scan definition against the database. Each mode's
+# SDC is read in a fresh session on the database and the SPEF view, and
+# must give the slack that the mode file gave at every port.
+HANDOFF_NAMES := $(notdir $(HANDOFF_FILES))
+
+check_views = PRACH_HANDOFF=$(1) PRACH_FILES="$(HANDOFF_NAMES)" PRACH_PYTHON=$(HANDOFF_PYTHON) \
+	  sta -no_init -no_splash -exit scripts/handoff_check.tcl
+
+check_sdc = PRACH_STEP=check PRACH_MODE=$(1) PRACH_HANDOFF_SDC=$(2) PRACH_WORK=$(3) \
+	  PRACH_FIGURES=$(HANDOFF_DIR)/work/prach_$(1).figures PRACH_SPEF=$(HANDOFF_DIR)/prach.spef \
+	  $(sdc_design) $(HANDOFF_SESSION) scripts/handoff_sdc.tcl
+
 handoff-check:
-	PRACH_HANDOFF=$(HANDOFF_DIR) PRACH_FILES="$(notdir $(HANDOFF_FILES))" \
-	  sta -no_init -no_splash -exit scripts/handoff_check.tcl 2>&1 | tee $(HANDOFF_LOG)/check_sta.log
-	PRACH_HANDOFF=$(HANDOFF_DIR) PRACH_FILES="$(notdir $(HANDOFF_FILES))" PRACH_ODB=$(HANDOFF_ODB) \
+	$(call check_views,$(HANDOFF_DIR)) 2>&1 | tee $(HANDOFF_LOG)/check_sta.log
+	PRACH_HANDOFF=$(HANDOFF_DIR) PRACH_FILES="$(HANDOFF_NAMES)" PRACH_PYTHON=$(HANDOFF_PYTHON) PRACH_ODB=$(HANDOFF_ODB) \
 	  $(HANDOFF_SESSION) scripts/handoff_check.tcl 2>&1 | tee $(HANDOFF_LOG)/check_openroad.log
+	$(call check_sdc,func,$(HANDOFF_DIR)/prach_func.sdc,$(HANDOFF_DIR)/work) 2>&1 | tee $(HANDOFF_LOG)/check_sdc_func.log
+	$(call check_sdc,shift,$(HANDOFF_DIR)/prach_shift.sdc,$(HANDOFF_DIR)/work) 2>&1 | tee $(HANDOFF_LOG)/check_sdc_shift.log
 	@ls -l $(HANDOFF_FILES)
 
-# The check must fail on a planted fault: a Liberty view cut in half
-.PHONY: test-handoff-check
+# --------------------------------------------------------------
+# Planted faults
+# --------------------------------------------------------------
+
+# Each fault is planted in a copy of a set of views, and the check
+# must fail on it with the line that names the fault. The views are
+# the block's own (test-handoff-check) or small ones written for the
+# test (test-handoff-views), which need no database.
+HANDOFF_TESTS := $(BUILD)/handoff-tests
+FAULT_VIEWS   ?= $(HANDOFF_DIR)
+
+plant_view = rm -rf $(HANDOFF_TESTS)/$(1) && \
+	  $(HANDOFF_PYTHON) tests/handoff/plant_view_fault.py $(1) $(FAULT_VIEWS) $(HANDOFF_TESTS)/$(1) > $(HANDOFF_TESTS)/$(1).plant.log 2>&1 \
+	  || { cat $(HANDOFF_TESTS)/$(1).plant.log; exit 1; }
+expect_view_failure = $(call plant_view,$(1)); \
+	$(call expect_failure,$(call check_views,$(HANDOFF_TESTS)/$(1)),$(HANDOFF_TESTS)/$(1).log,$(2),$(3))
+
+test-handoff-faults:
+	mkdir -p $(HANDOFF_TESTS)
+	@$(call expect_view_failure,liberty_truncated,a Liberty view cut in half,'^FAIL  Liberty fast ')
+	@$(call expect_view_failure,liberty_pin_renamed,a Liberty view with one pin renamed,'^FAIL  Liberty typical pins .*rpt_vld')
+	@$(call expect_view_failure,liberty_direction_flipped,a Liberty view with one direction flipped,'^FAIL  Liberty fast pins .*rpt_valid')
+	@$(call expect_view_failure,lef_pin_renamed,an abstract with one pin renamed,'^FAIL  LEF pins .*rpt_vld')
+	@$(call expect_view_failure,lef_direction_flipped,an abstract with one direction flipped,'^FAIL  LEF pins .*rpt_valid')
+	@$(call expect_view_failure,netlist_pin_renamed,a netlist with one port renamed,'^FAIL  LEF pins .*rpt_vld')
+	@$(call expect_view_failure,netlist_direction_flipped,a netlist with one direction flipped,'^FAIL  Liberty slow pins .*rpt_valid')
+	@$(call expect_view_failure,netlist_undeclared,a netlist port without a direction,'^FAIL  netlist ports .*no direction')
+	@$(call expect_view_failure,lef_outline,an abstract one site wider than the GDS,'^FAIL  outline of LEF against GDS')
+	@$(call expect_view_failure,gds_outline,a GDS one site wider than the abstract,'^FAIL  outline of LEF against GDS')
+	@$(call expect_view_failure,lef_truncated,an abstract cut in half,'^FAIL  LEF read')
+	@$(call expect_view_failure,gds_truncated,a GDS cut in half,'^FAIL  GDS read')
+	@$(call expect_view_failure,lef_missing,a missing abstract,'^FAIL  every view written .*prach.lef')
 
 test-handoff-check: handoff-views
-	rm -rf $(HANDOFF_DIR)/planted
-	mkdir -p $(HANDOFF_DIR)/planted
-	cp $(HANDOFF_FILES) $(HANDOFF_DIR)/planted/
-	head -c $$(( $$(stat -c %s $(HANDOFF_DIR)/prach_fast.lib) / 2 )) $(HANDOFF_DIR)/prach_fast.lib \
-	  > $(HANDOFF_DIR)/planted/prach_fast.lib
-	@if PRACH_HANDOFF=$(HANDOFF_DIR)/planted PRACH_FILES="$(notdir $(HANDOFF_FILES))" \
-	    sta -no_init -no_splash -exit scripts/handoff_check.tcl > $(HANDOFF_LOG)/test_check.log 2>&1; then \
-	  echo "test-handoff-check: FAIL, a truncated Liberty view passed"; exit 1; \
-	else \
-	  echo "test-handoff-check: PASS, a truncated Liberty view failed"; \
-	fi
-	rm -rf $(HANDOFF_DIR)/planted
+	$(HANDOFF_MAKE) test-handoff-faults FAULT_VIEWS=$(HANDOFF_DIR)
+	$(HANDOFF_MAKE) test-handoff-sdc
+
+# The SDC check against copies of the block's functional SDC: one that
+# sources the sign-off installation, one cut in half, and one with an
+# ingest input budget 1 ps longer
+SDC_TESTS := $(HANDOFF_TESTS)/sdc
+
+expect_sdc_failure = $(call expect_failure,$(call check_sdc,func,$(SDC_TESTS)/$(1).sdc,$(SDC_TESTS)/work), \
+	  $(SDC_TESTS)/$(1).log,$(2),$(3))
+
+test-handoff-sdc: $(HANDOFF_DIR)/prach_func.sdc $(HANDOFF_DIR)/prach.spef
+	rm -rf $(SDC_TESTS)
+	mkdir -p $(SDC_TESTS)
+	{ echo 'source /opt/signoff/sdc.tcl'; cat $<; } > $(SDC_TESTS)/signoff.sdc
+	head -c $$(( $$(stat -c %s $<) / 2 )) $< > $(SDC_TESTS)/truncated.sdc
+	sed '0,/^set_input_delay 376\.000 /s//set_input_delay 377.000 /' $< > $(SDC_TESTS)/budget.sdc
+	grep -q '^set_input_delay 377\.000 ' $(SDC_TESTS)/budget.sdc || { echo "$@: no 376 ps input delay to change"; exit 1; }
+	@$(call expect_sdc_failure,signoff,an SDC that sources the sign-off installation,'^FAIL  SDC func stands alone')
+	@$(call expect_sdc_failure,truncated,an SDC cut in half,'^FAIL  SDC func read')
+	@$(call expect_sdc_failure,budget,an SDC with one input budget 1 ps longer,'^FAIL  SDC func timing')
+
+# Small views of a few ports in the flow's formats, with no database
+test-handoff-views:
+	rm -rf $(HANDOFF_TESTS)
+	mkdir -p $(HANDOFF_TESTS)
+	$(HANDOFF_PYTHON) tests/handoff/write_views.py $(HANDOFF_TESTS)/views
+	$(call check_views,$(HANDOFF_TESTS)/views) > $(HANDOFF_TESTS)/views.log 2>&1 \
+	  || { cat $(HANDOFF_TESTS)/views.log; echo "$@: FAIL, the check failed on consistent views"; exit 1; }
+	@echo "$@: PASS, the check passed on consistent views"
+	$(HANDOFF_MAKE) test-handoff-faults FAULT_VIEWS=$(HANDOFF_TESTS)/views
