@@ -239,7 +239,8 @@ ci: platform
 	$(MAKE) check-floorplan
 	$(MAKE) check-shape
 
-ci-function: test-model test-cases test-check-shape test-check-floorplan check-reset-x test-check-reset-x
+ci-function: test-model test-cases test-check-shape test-check-floorplan check-reset-x test-check-reset-x \
+             test-handoff-views
 	$(MAKE) test-unit
 	$(MAKE) signoff-function
 
