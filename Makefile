@@ -152,7 +152,7 @@ test-check-floorplan:
 # Model, cases and unit benches
 # --------------------------------------------------------------
 
-.PHONY: test-model test-cases test-unit picture picture-routed signoff signoff-function signoff-early ci ci-function ci-flow
+.PHONY: test-model test-cases test-unit picture picture-routed report-risks signoff signoff-function signoff-early ci ci-function ci-flow
 
 SIGNOFF      := signoff
 SIGNOFF_JOBS ?= 4
@@ -191,6 +191,7 @@ OWN_CHECKS := check-shape check-floorplan check-cells check-clocks check-scan ch
 signoff: finish
 	$(MAKE) handoff
 	$(MAKE) picture-routed
+	$(MAKE) report-risks
 	mkdir -p $(BUILD)/signoff
 	status=0; \
 	$(SIGNOFF) run signoff/prach.toml --out $(BUILD)/signoff/full -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
@@ -209,6 +210,15 @@ signoff: finish
 signoff-early: place
 	$(SIGNOFF) run signoff/prach.toml --early $(RESULTS)/3_place.odb \
 	  --out $(BUILD)/signoff/early -j $(SIGNOFF_JOBS)
+
+# The requirements' known risks on the final database: bin-buffer and
+# delay-line macro paths and the root gates' enables, slow corner
+report-risks: finish
+	RISKS_ODB=$(RESULTS)/6_final.odb RISKS_SPEF=$(RESULTS)/6_final.spef \
+	RISKS_LIBS="$$($(ORFS) print-SLOW_LIB_FILES)" RISKS_SDC=constraints/prach_func.sdc \
+	RISKS_SET_RC=$(PLATFORM_DIR)/setRC.tcl \
+	  openroad -exit -no_init -no_splash -threads 2 scripts/report_risks.tcl > $(REPORTS)/risks.rpt
+	cat $(REPORTS)/risks.rpt
 
 # --------------------------------------------------------------
 # Layout picture
