@@ -205,24 +205,27 @@ block from the netlist and the SPEF.
 ------------------------
 
 The block has one supply, with VDD and VSS pins on its M9 straps. The grid
-that run 7 was built with (``flow/pdn.tcl``) is given below. Each strap layer
-carries VDD and VSS as a pair, with the spacing given between the two straps
-of a pair. Offsets count from the core's lower-left corner.
+(``flow/pdn.tcl``, run 8) is given below. Each strap layer carries VDD and
+VSS as a pair, with the spacing given between the two straps of a pair.
+Offsets count from the core's lower-left corner, and a macro's own straps
+from the macro's corner.
 
-=====  ==============  ==========  ============  ==========  ===========
-Layer  Shape           Width (um)  Spacing (um)  Pitch (um)  Offset (um)
-=====  ==============  ==========  ============  ==========  ===========
-M1     rails on rows   0.018       --            0.54        0
-M2     rails on rows   0.018       --            0.54        0
-M5     straps          0.12        0.072         5.4         0.300
-M6     straps          0.288       0.096         10.8        0.513
-M8     straps          1.6         0.5           10.8        2.0
-M9     straps, pins    1.6         0.5           10.8        2.0
-=====  ==============  ==========  ============  ==========  ===========
+=====  ================  ==========  ============  ==========  ===========
+Layer  Shape             Width (um)  Spacing (um)  Pitch (um)  Offset (um)
+=====  ================  ==========  ============  ==========  ===========
+M1     rails on rows     0.018       --            0.54        0
+M2     rails on rows     0.018       --            0.54        0
+M5     straps            0.12        0.072         5.4         0.300
+M5     straps on macros  0.12        0.072         2.7         1.35
+M6     straps            0.288       0.096         5.4         0.513
+M7     straps            0.544       0.5           5.4         2.0
+M8     straps            1.6         0.5           10.8        2.0
+M9     straps, pins      1.6         0.5           10.8        2.0
+=====  ================  ==========  ============  ==========  ===========
 
-Vias join M1 to M2, M2 to M5, M5 to M6, M5 to M8 (stacked, with V6 and V7
-cuts at a 0.078 um pitch) and M8 to M9 (V8 cuts at a 0.114 um pitch). M7
-carries no supply. The macros' M4 supply bars are joined where the M5 straps
+Vias join M1 to M2, M2 to M5, M5 to M6, M6 to M7 and M7 to M8 (V6 and V7
+cuts at a 0.078 um pitch) and M8 to M9 (V8 cuts at a 0.114 um pitch) at
+every crossing. The macros' M4 supply bars are joined where the M5 straps
 cross them.
 
 The M9 straps run north to south over the whole core height. The chip's
@@ -390,8 +393,6 @@ crossings                              4,714 crossings between ``clk`` and ``hcl
                                        listed for the sign-off crossing check (run 7)
 clock and data slew                    one clock pin at 79.1 ps against 60 ps at TT, three data
                                        pins over 0.32 ns at SS (run 7)
-power grid                             section 7.1 gives run 7's grid, and the next run adds M7
-                                       straps between M6 and M8
 macro views                            typical-only Liberty, derated by 10%, so timing and power
                                        through the macros are estimates
 macro layout                           none in the kit, merged by the chip from the memory

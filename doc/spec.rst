@@ -827,9 +827,23 @@ The west edge is the busiest, with 262 pins along 132 um, a mean pitch of
 7.4 Power grid
 --------------
 
-Signals route on M1 to M7, and M8 and M9 carry only supply. The grid has M1
-and M2 rails, sparse M5 and M6 straps that also reach the macros' M4 supply
-pins, and dense M8 and M9 straps. The block's supply pins are on M9.
+Signals route on M1 to M7, and M8 and M9 carry only supply. The grid is
+given in the table below. Each layer joins the next at every crossing, and
+each macro's M4 supply bars meet M5 straps of the core and of the macro's
+own grid. The block's supply pins are the M9 straps.
+
+=====  =========  ===========  ==========  ======================================
+Layer  Direction  Width (um)   Pitch (um)  Use
+=====  =========  ===========  ==========  ======================================
+M1     H          0.018        0.54        row rails
+M2     H          0.018        0.54        row rails
+M5     V          0.12         5.4         core straps, over the macros' M4 bars
+M5     V          0.12         2.7         over each macro, joined to M4 and M6
+M6     H          0.288        5.4         joins M5 to M7
+M7     V          0.544        5.4         joins M6 to M8
+M8     H          1.6          10.8        supply only
+M9     V          1.6          10.8        supply only, block pins
+=====  =========  ===========  ==========  ======================================
 
 
 8 Timing
