@@ -59,9 +59,13 @@ The test command, which CI runs, is
 It builds the run-time platform, runs the model's tests and the unit benches,
 runs `signoff run signoff/prach.toml --only lock,design,bench,coverage,mutants`,
 takes the flow through placement, runs `signoff run --early` on the placed
-database and holds the placement to the floorplan and scan targets. Other
+database and holds the placement to the floorplan and scan targets. CI
+leaves out the flow's metric reports (`SKIP_REPORT_METRICS=1`), which
+change no database, and took 21 minutes in a clean clone in run 8. Other
 targets: `make platform`, `make synth`, `make floorplan`, `make place`,
-`make check-floorplan`, `make check-shape`, `make picture`.
+`make cts`, `make grt`, `make route`, `make eco`, `make finish`,
+`make handoff`, `make report-risks`, `make check-floorplan`,
+`make check-shape`, `make picture`.
 
 Required tools, all installed on the build machine: OpenROAD-flow-scripts
 (`$FLOW_HOME`) with OpenROAD and Yosys, Verilator, Icarus Verilog, KLayout,
@@ -89,7 +93,9 @@ Python 3 with NumPy, and the project's sign-off command `signoff`. Only
 `make signoff` rebuilds the flow to GDS (stages whose inputs are unchanged
 in content are kept), writes the hand-off views (`make handoff`: GDS,
 abstract LEF, Liberty at three corners, netlist, scan definition, SPEF,
-SDC, set-up script), runs `signoff run signoff/prach.toml` and the
+standalone SDC by mode, set-up script and a manifest, held to each other
+by `make handoff-check`), reports the known risks' paths
+(`make report-risks`), runs `signoff run signoff/prach.toml` and the
 project's own checks beside it. Only `signoff`'s verdict `SIGNOFF PASS`
 counts as sign-off. The own checks, each with a `test-` target that plants a
 fault and must see the check fail:
@@ -101,6 +107,7 @@ fault and must see the check fail:
 | `check-idle-power` | cell power in the workload's idle and sustained windows | at most 15% |
 | `check-cells` | SLVT share of cells | at most 32% |
 | `check-clocks` | insertion delay, port registers and macros against the mean arrival | 47 ps at port registers |
+| `check-read-latency` | probe runs on the RTL and the final netlist: read latency of every macro role | one cycle, as on the RTL |
 | `check-floorplan` | utilization, density by region, pins, macros, chains, layers | the specification's |
 | `check-shape` | withdrawn 256x128 shape in platform and netlists | absent |
 
