@@ -113,7 +113,12 @@ report_slack "After the swaps"
 # net lose their extracted parasitics, so each pass times them with pin
 # loads only.
 set hold_buffer BUFx2_ASAP7_75t_L
+# PRACH_ECO_HOLD_TARGET raises the target, to exercise the insertion
+# on a database that already meets hold
 set hold_target 2.0
+if {[info exists ::env(PRACH_ECO_HOLD_TARGET)]} {
+  set hold_target $::env(PRACH_ECO_HOLD_TARGET)
+}
 set buffer_cost 45.0
 set added {}
 

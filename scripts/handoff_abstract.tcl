@@ -76,7 +76,9 @@ proc write_views {} {
   }
   puts "handoff_abstract: $removed physical-only instances left out of the netlist"
 
-  write_verilog -remove_cells $physical $netlist.partial
+  # With its supply ports and connections, for the chip's LVS and power
+  # analysis
+  write_verilog -include_pwr_gnd -remove_cells $physical $netlist.partial
   finish $netlist.partial $netlist
 }
 
