@@ -6,8 +6,10 @@
 # write (SCAN_CHAINS). The file holds one hex word a chain for the
 # shift bench, the length times two plus the inversion of the stream.
 
+# Hold repair can string a dozen buffers on a scan input (ten on
+# scan_in[46] in run 8), so the trace follows up to 32 between stages.
 set chain_limit 350
-set max_depth   8
+set max_depth   32
 
 proc required {name} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
