@@ -19,10 +19,9 @@ views. The Terek-PRACH Specification covers the block's function, clocks,
 timing and floorplan, and the Terek-PRACH Interface its ports, records and
 registers.
 
-The block is not signed off yet. Figures below name the run that gave them.
-Run 7 is the latest whole sign-off run, and it ended SIGNOFF FAIL with the
-misses listed in section 12. Each hand-off states the run and the commit
-that made it in its manifest (section 10).
+Figures below name the run that gave them. Run 8 is the latest whole
+sign-off run (commit 536ae06), and it ended SIGNOFF PASS. Each hand-off
+states the run and the commit that made it in its manifest (section 10).
 
 
 2 Outline
@@ -53,7 +52,7 @@ must not be used.
 ======
 
 Each interface has one prefix and one edge. The pins are placed as below (S
-is the scan chain count, 48 in run 7).
+is the scan chain count, 48 in run 8).
 
 ======  ============================================================  =====  =====
 Edge    Pins                                                          Count  Layer
@@ -100,19 +99,18 @@ Both clocks enter on the south edge and are distributed by the block's own
 clock tree. The block's timing uses 28 ps of setup and 8 ps of hold
 uncertainty and a 5% derate on cells and wires (10% on the macros). The
 insertion delays from the clock pins to the registers at the slow corner
-were as below. The ``clk`` figures come from the whole sign-off run on the
-extracted layout, the ``hclk`` figures from a diagnostic session on the
-placed clock tree before repair.
+were as below, from the extracted final layout (``make check-clocks``).
 
 =========  ===============  ==========  =====================================
 Clock      Range (ps)       Mean (ps)   Run
 =========  ===============  ==========  =====================================
-``clk``    297.6 to 367.8   329.7       run 7, sign-off, extracted
-``hclk``   99.4 to 102.9    101.1       run 7, placed tree before repair
+``clk``    301.2 to 359.7   321.9       run 8, extracted
+``hclk``   90.6 to 95.7     93.4        run 8, extracted
 =========  ===============  ==========  =====================================
 
-The ``clk`` port registers lay within 37.9 ps of the clock's mean arrival in
-run 7, against the block's limit of 47 ps. The Liberty views carry the
+The ``clk`` port registers lay within 27.3 ps of the clock's mean arrival in
+run 8 (fast corner, the worst of the three), against the block's limit of
+47 ps. The Liberty views carry the
 insertion as clock-tree path arcs and as part of each port arc, so the
 chip's static timing sees it without further input. Fast-corner insertion
 is in the fast Liberty view and is not recorded in the runs.
@@ -245,20 +243,17 @@ with the standard-cell power of the sustained workload and 2.0 mW for each
 256x64 macro and 1.2 mW for each 1R1W macro at full access rate (42.4 mW for
 the 24 macros).
 
-The figures below come from run 7. They rest on typical-only macro views
+The figures below come from run 8. They rest on typical-only macro views
 and are estimates.
 
 =========================================  ===================================
-Figure                                     Run 7
+Figure                                     Run 8
 =========================================  ===================================
-static drop, VSS                           2.509% (17.6 mV), over the limit,
-                                           at the IFFT tail delay line near
-                                           the north edge
-static drop, VDD                           within 2.5%
-power, sustained workload, typical         186.4 mW
+static drop, worst rail                    1.46% (10.2 mV)
+power, sustained workload, typical         186.5 mW
 current at 0.70 V                          about 266 mA per instance
 three instances                            about 559 mW
-idle over sustained standard-cell power    10.3%
+idle over sustained standard-cell power    10.6%
 =========================================  ===================================
 
 The idle figure matters for the node's low-traffic energy budget. The
@@ -272,7 +267,7 @@ arbiter and the synchronizers when no occasion is queued.
 The block has full scan. ``scan_en`` selects shift, and ``scan_in[S-1:0]``
 and ``scan_out[S-1:0]`` are the chain ends. Each chain holds at most 350
 flip-flops and lies in one clock domain, so a chain shifts on either ``clk``
-or ``hclk``. In run 7 the block had 48 chains (S = 48) holding 13,353
+or ``hclk``. In run 8 the block had 48 chains (S = 48) holding 13,353
 flip-flops, the longest 298. The 94 flip-flops of ``hclk`` are stitched
 last, onto the highest scan port (``scan_in[47]`` to ``scan_out[47]``),
 which the constraints time on ``hclk``. The scan definition that comes with
@@ -376,33 +371,22 @@ no chip view can name the withdrawn shape.
 12 Limitations and open items
 =============================
 
-The items below stand as of run 7. Each miss of the sign-off run is listed
-with its figure in ``signoff/pending``.
+Run 8 passed every sign-off check, and ``signoff/pending`` is empty. The
+items below are limitations of the block and its views.
 
 =====================================  ==========================================================
 Item                                   State
 =====================================  ==========================================================
-sign-off verdict                       SIGNOFF FAIL in run 7, not signed off
-hold                                   7.6 ps short at FF on ``in_s_data`` into the short ingest
-                                       edge registers, 1.3 ps at SS on one scan input (run 7)
-static drop                            VSS 2.509% against 2.5% (run 7)
-DRC and routing markers                33,813 DRC and 10,671 routing markers from the sign-off
-                                       checker, and 11 database shapes on M2 missing from the
-                                       GDS (run 7)
-crossings                              4,714 crossings between ``clk`` and ``hclk`` not yet
-                                       listed for the sign-off crossing check (run 7)
-clock and data slew                    one clock pin at 79.1 ps against 60 ps at TT, three data
-                                       pins over 0.32 ns at SS (run 7)
-macro views                            typical-only Liberty, derated by 10%, so timing and power
-                                       through the macros are estimates
+macro views                            typical-only Liberty, derated by 10%, so timing, power
+                                       and drop through the macros are estimates
 macro layout                           none in the kit, merged by the chip from the memory
                                        release
 antenna                                the kit's LEF has no antenna rules, so the abstract
                                        carries no antenna figures and antenna effects on chip
                                        nets into the block are not judged
-SDC files                              the mode files take the mean port-register arrival from
-                                       the sign-off command's ``sdc.tcl``, so reading them
-                                       outside this installation needs that file or a
-                                       replacement of ``at_mean_arrival``
+Liberty modes                          the views cover the functional mode; shift is timed by
+                                       the shift-mode SDC on the netlist and SPEF
+reference registers                    the hand-off SDC names each port delay's reference
+                                       register as chosen at the slow corner
 channel between instances              not specified by the block
 =====================================  ==========================================================

@@ -126,16 +126,17 @@ proc hold_endpoints {target} {
   set pins {}
   foreach path [find_timing_paths -path_delay min -group_path_count 1000 \
                   -endpoint_path_count 1 -slack_max $target] {
-    lappend pins [get_full_name [get_property $path endpoint]]
+    lappend pins [get_property $path endpoint]
   }
-  return [lsort -unique $pins]
+  return $pins
 }
 
 for {set pass 0} {$pass < 4} {incr pass} {
   set inserted 0
-  foreach name [hold_endpoints $hold_target] {
-    set pin [get_pins -quiet $name]
-    if {![llength $pin]} {
+  foreach pin [hold_endpoints $hold_target] {
+    set name [get_full_name $pin]
+    set cell [get_cells -quiet -of_objects $pin]
+    if {![llength $cell]} {
       utl::warn FLW 984 "Hold endpoint $name is a port and gets no buffer"
       continue
     }
@@ -144,10 +145,8 @@ for {set pass 0} {$pass < 4} {incr pass} {
       utl::warn FLW 985 "Hold endpoint $name has $setup ps of setup slack, no buffer"
       continue
     }
-    set iterm [[ord::get_db_block] findITerm $name]
-    set net [$iterm getNet]
-    lassign [[$iterm getInst] getLocation] x y
-    set buffer [insert_buffer -buffer_cell $hold_buffer -net [get_nets [$net getName]] \
+    lassign [[sta::sta_to_db_inst $cell] getLocation] x y
+    set buffer [insert_buffer -buffer_cell $hold_buffer -net [get_nets -of_objects $pin] \
       -load_pins $pin -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name eco_hold -net_name eco_hold_net]
     lappend added [get_full_name $buffer]

@@ -6,8 +6,8 @@ Each run below decided something; its record in this folder gives the
 tool's lines, the diagnosis and what followed. Timing is at the slow
 corner in the flow's constraints (scan_en free). Runs 1 to 5 stop before
 the clock tree, so hold, overflow and DRC were not judged there; run 6
-gives hold at the fast corner, run 7 the sign-off command's extracted
-timing at both corners and its DRC marker count. Area is standard-cell
+gives hold at the fast corner, runs 7 and 8 the sign-off command's
+extracted timing at both corners and its DRC marker count. Area is standard-cell
 area.
 
 ===  ==============================  ========  =========  ======  ========  =====  ==========  ==========================================
@@ -20,9 +20,13 @@ Run  Stage reached                   WNS (ps)  TNS (ps)   Hold    Overflow  DRC 
 5    placement with setup repair     +5.9      0.0        --      --        --     14,428      placed timing met; checks pass
 6    clock tree with repair          -248.3    -18,047.3  -111.6  --        --     not kept    tree skew 471 ps; next stage's work
 7    routed, GDS, ECO, sign-off      +0.04     0.0        -7.6    0         33,813 15,483      first whole sign-off run; misses listed
+8    routed, GDS, ECO, sign-off      +9.99     0.0        +7.43   0         0      15,513      SIGNOFF PASS; misses of run 7 fixed
 ===  ==============================  ========  =========  ======  ========  =====  ==========  ==========================================
 
 The area of run 1 is before scan, that of run 2 after the scan swap, and
 that of run 5 is from the placed database. The reports of runs 3 and 4 were
 overwritten by the next run in the same folder before their areas were
 copied.
+
+runs/signoff.csv holds the figures that run 8's sign-off recorded
+(``--record``), against which later runs are compared.

@@ -13,38 +13,43 @@ withdraws the 256x128 shape.
 
 ![Routed layout](runs/prach_routed.png)
 
-The block is **not signed off**. Run 7 took the frozen RTL to a routed GDS,
-and `make signoff` from a clean checkout gave SIGNOFF FAIL with the misses
-listed in `signoff/pending` (crossing list, router and DRC markers, 11
-shapes missing from the GDS, 7.6 ps of hold, 0.009% of drop over the VSS
-limit, one clock pin's slew). The picture is the flow's own drawing of
-run 7's routed database. The RTL is frozen and the outline fixed: die
-262.224 x 165.510 um (43,400.7 um2), core 257.904 x 161.190 um.
+Run 8 took the frozen RTL to a routed GDS, and `make signoff` from a clean
+checkout at commit 536ae06 gave **SIGNOFF PASS** at the level `prach`, with
+every project check passing; `signoff/pending` is empty. The picture is the
+flow's own drawing of run 8's routed database. The RTL is frozen and the
+outline fixed: die 262.224 x 165.510 um (43,400.7 um2), core 257.904 x
+161.190 um. runs/r08_closure.rst gives the causes of run 7's misses and
+their fixes.
 
 ## Targets and results
 
-The table sets each target of the requirements against the figure of run 7
-(`make signoff`, sign-off command and project checks) unless another run is
-named. Macro timing and power rest on typical-only macro views and are
+The table sets each target of the requirements against the figure of run 8
+(`make signoff` at commit 536ae06, sign-off command and project checks).
+Macro timing, power and drop rest on typical-only macro views and are
 estimates.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Core clock `clk`, setup, SS, extracted | 941 ps | +0.04 ps in both modes | run 7 |
-| Hold at SS and FF | no violation | -7.6 ps at FF (3 endpoints), -1.3 ps at SS (1) | run 7 |
-| Fabric clock `hclk` | 4.0 ns | met | run 7 |
-| Setup and hold uncertainty, 5% OCV | 28 ps, 8 ps, 5% | sign-off `sdc` passes | run 7 |
-| Port budgets | 376, 423, 2,000 ps | sign-off `sdc` passes; port registers within 37.9 ps of the mean (limit 47) | run 7 |
-| IFFT busy, sustained workload | at least 95% | 99.2% | run 7 bench |
-| Short-occasion latency | at most 1,500 cycles | 1,343 cycles | run 7 bench |
-| Macros | at most 24, no 256x128 | 24; shape absent from platform and netlists | run 7, `make check-shape` |
-| Starting utilization | 52% | 52.0% at the frozen outline | run 7 |
-| SLVT share of cells | at most 32% | 7.3% | run 7, `make check-cells` |
-| Static IR drop | at most 2.5% per rail | VSS 2.509%, VDD within | run 7 |
-| Idle over sustained cell power | at most 15% | 10.3% | run 7, `make check-idle-power` |
-| Scan chains | at most 350 flip-flops | 48 chains, longest 298; shift passes on the final netlist | run 7, `make check-scan` |
-| Cells | about 50,000 (planned 100,000) | 106,940 at synthesis | run 7 |
-| DRC and routing | clean | 33,813 DRC and 10,671 router markers open | run 7 |
+| Target | Limit | Measured, run 8 |
+|---|---|---|
+| Core clock `clk`, setup, SS, extracted | 941 ps | +9.99 ps (func), +96.5 ps (shift) |
+| Hold at SS, TT and FF | no violation | +7.43 ps at FF, +12.1 ps at SS |
+| Fabric clock `hclk` | 4.0 ns | met in both modes |
+| Setup and hold uncertainty, 5% OCV | 28 ps, 8 ps, 5% | sign-off `sdc` passes |
+| Port budgets | 376, 423, 2,000 ps | sign-off `sdc` passes; port skew 27.3 ps (limit 47) |
+| Clock-pin slew at TT | 60 ps | 31.9 ps |
+| IFFT busy, sustained workload | at least 95% | 99.2% |
+| Short-occasion latency | at most 1,500 cycles | 1,343 cycles (RTL and final netlist) |
+| Macro read latency, every role | one cycle | 1 cycle on the RTL and the final netlist (`make check-read-latency`) |
+| Macros | at most 24, no 256x128 | 24; shape absent from platform and netlists |
+| Outline | die at most 43,401 um2 | 43,400.7 um2 |
+| SLVT share of cells | at most 32% | 7.3% |
+| Static IR drop | at most 2.5% per rail | 1.46% (10.2 mV) |
+| Idle over sustained cell power | at most 15% | 10.6% |
+| Power, sustained workload, TT | -- | 186.5 mW |
+| Scan chains | at most 350 flip-flops | 48 chains, longest 298; shift passes on the final netlist |
+| Cells | about 50,000 (planned 100,000) | 106,938 at synthesis, 116,875 placed |
+| DRC, routing, LVS | clean | 0 judged DRC markers, 0 router markers, LVS passes |
+| Clock-domain crossings | each listed | 4,714 crossings in four entries, all pass |
+| Mutants | the specification's bar | 29 of 30 with the probe runs, 27 of 30 by the main bench |
 
 The cell count lies well above the requirement's 50,000; the specification
 gives the count by unit and the reason (six complex multipliers and the
@@ -117,7 +122,13 @@ whole layout flat.
 
 ## Open items
 
-Every miss stands in `signoff/pending` with its figure. The next work is the
-crossing list, the cause of the router and DRC markers on M2 and M3, the 11
-shapes missing from the GDS, hold on the ingest inputs, the VSS drop near
-the IFFT tail and recording the first run in `runs/signoff.csv`.
+Nothing is open in `signoff/pending`. What is left as a limitation:
+
+- The macro Liberty views are typical only, derated by 10% at each corner,
+  so every figure through a macro is an estimate.
+- The hand-off Liberty views cover the functional mode only.
+- The ECO's hold-buffer insertion was needed by no endpoint in run 8. A
+  trial on a copy of the routed database inserted and legalized 57 buffers
+  and cut 96 nets, but was stopped in its router's first pass for memory,
+  so a clean incremental route after insertion is not yet shown
+  (runs/r08_closure.rst).
