@@ -18,8 +18,10 @@ checkout at commit 536ae06 gave **SIGNOFF PASS** at the level `prach`, with
 every project check passing; `signoff/pending` is empty. The picture is the
 flow's own drawing of run 8's routed database. The RTL is frozen and the
 outline fixed: die 262.224 x 165.510 um (43,400.7 um2), core 257.904 x
-161.190 um. runs/r08_closure.rst gives the causes of run 7's misses and
-their fixes.
+161.190 um. `signoff run signoff/prach.toml --release` on the same checkout
+also gave SIGNOFF PASS, and the block is released as 1.0 (tag `v1.0`,
+release notes in doc/release-1.0.rst). runs/r08_closure.rst gives the
+causes of run 7's misses and their fixes.
 
 ## Targets and results
 
