@@ -46,6 +46,7 @@ all: place
 # Own checks and hand-off views
 include mk/checks.mk
 include mk/handoff.mk
+include mk/eco.mk
 
 # --------------------------------------------------------------
 # Technology set-up

@@ -1055,3 +1055,108 @@ window divider, step 3 bit 4 (seed 2)        not decided from the ports; the div
                                              test checks every (Ncs, q) pair of both
                                              formats against the window rule
 ===========================================  ==============================================
+
+
+11 Release 1.1: detection floor
+===============================
+
+11.1 Function
+-------------
+
+Release 1.0 reports a window when its maximum P is greater than T (section
+5.7). In a quiet cell the mean M is small, so noise peaks can pass the
+relative test alone. Release 1.1 adds an absolute floor for each format, held
+in the two registers below.
+
+=============  ===========  ======  ======  =====  =================
+Offset         Name         Domain  Access  Reset  Range
+=============  ===========  ======  ======  =====  =================
+0x040          LONG_FLOOR   clk     RW      0      0 to 2^32 - 1
+0x044          SHORT_FLOOR  clk     RW      0      0 to 2^32 - 1
+=============  ===========  ======  ======  =====  =================
+
+A window is detected when its maximum is greater than T and at least FLOOR.
+A window that fails either test gives no record, and the end record's
+detection count includes only the records sent. A FLOOR write follows the
+rules of THR. It ends in ERROR under core reset (case 3 of the Terek-PRACH
+Interface, section 3.4), while its format is enabled or not idle (case 5) and
+when its handshake meets a core reset (case 7). No value is out of range, so
+case 4 never applies. The floor is therefore static while its format runs.
+
+With both floors at 0, the detections and records are exactly those of
+release 1.0. The register map is not, since 0x040 and 0x044 were unmapped in
+release 1.0 and answered ERROR.
+
+11.2 Detector
+-------------
+
+The two tests are folded into one. When FLOOR is greater than T, the test
+P >= FLOOR is the test P > FLOOR - 1, and P > T then holds as well, so the
+root's limit becomes
+
+    T' = FLOOR - 1   when FLOOR > T
+    T' = T           otherwise
+
+and each window maximum is compared with T' by the comparator that compares
+it with T in release 1.0, in the same stage. The choice is made when a root
+starts, as the root's limit is loaded from the finished profile's T, and the
+floor is static while its format runs. A limit above 32 bits
+(``limit_over``) still suppresses every window. No detector register is
+added, no stage is added, and the short-occasion latency is that of release
+1.0.
+
+The 64 floor flip-flops belong to the configuration registers. They are
+clocked by the configuration gate, which passes a clock only for an access,
+and the detectors read them as they read THR. A read of a floor goes through
+one multiplexer after the release 1.0 read value, and the error response of a
+floor access is taken beside the release 1.0 decode, so no other register's
+write or read logic changes. The AHB front end maps 0x040 and 0x044 as core
+registers, which it reaches through the access handshake.
+
+11.3 Layout change
+------------------
+
+Release 1.1 is made as an ECO on the release 1.0 routed database. The 1.0
+RTL and flow are rebuilt unchanged, and the RTL change and the test change
+are kept as patches that the build applies to a copy. The copy is
+synthesized with the release 1.0 settings. Each register of the new netlist
+is compared with its namesake in the release 1.0 netlist, and the new and
+changed registers' fan-in cones are copied into the routed database, where
+gates left without a load are removed. The new flip-flops become scan
+flip-flops on chains of the configuration gate's branch and take their clock
+from the nearest leaf of that branch's tree. Only new and resized cells are
+legalized, and only nets whose pins changed are routed again. The supply-only
+layers M8 and M9, the pins and the outline are those of release 1.0.
+
+11.4 Verification
+-----------------
+
+Sign-off allows twelve bench runs, and release 1.0 uses all of them, so the
+floor cases run inside three of them, as below. Every other run passes
+unchanged with both floors at their reset value of 0. The registers run and
+the configuration unit bench use 0x050 as their unmapped address in release
+1.1, in place of 0x040. The case generator's floor case plants the same
+preambles in five occasions of each format and sets each occasion's floor
+from that occasion's maxima without a floor.
+
+==============  =========================================================================
+Run             Floor cases
+==============  =========================================================================
+basic           the floor case with the format running: a floor between two peaks of
+                the first root, a floor equal to a window maximum, a floor above every
+                peak (no detection, count 0), a floor equal to a maximum that T
+                already rejects, and 0 written after nonzero floors; records and end
+                record counts against the model; FLOOR writes refused while the format
+                is enabled and while it is disabled but not idle
+registers       reset value and read-back of both floors with whole-word values, narrow
+                and misaligned floor transfers, writes refused while enabled and while
+                not idle, floors back at 0 before the basic traffic
+resets          FLOOR write and read during a core reset, a FLOOR write in the first
+                ``hclk`` cycle after an AHB reset (OKAY) and after a core reset (ERROR),
+                floors cleared by the core reset
+==============  =========================================================================
+
+On the patched RTL the mutant check draws three mutants in the new logic,
+and the registers run catches all three. The draws reach 29 of 30 and 20 of
+20, and with seed 2 27 of 30 and 19 of 20, with the survivors of section
+10.2.

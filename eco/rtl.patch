@@ -1,0 +1,180 @@
+diff -ruN a/rtl/ahb_slave.sv b/rtl/ahb_slave.sv
+--- a/rtl/ahb_slave.sv
++++ b/rtl/ahb_slave.sv
+@@ -87,7 +87,7 @@
+         local_register = (ahb_haddr[7:2] == 6'h00) || (ahb_haddr[7:2] == 6'h01);
+         core_register  = (ahb_haddr[7:2] == 6'h02) || (ahb_haddr[7:2] == 6'h03)
+                       || (ahb_haddr[7:2] == 6'h04) || (ahb_haddr[7:4] == 4'h2)
+-                      || (ahb_haddr[7:4] == 4'h3);
++                      || (ahb_haddr[7:4] == 4'h3) || (ahb_haddr[7:3] == 5'h08);
+       end
+       4'h1,
+       4'h2: begin
+diff -ruN a/rtl/config_regs.sv b/rtl/config_regs.sv
+--- a/rtl/config_regs.sv
++++ b/rtl/config_regs.sv
+@@ -25,6 +25,7 @@
+   output logic [8:0]        long_ncs,
+   output logic [6:0]        long_nwin,
+   output logic [7:0]        long_thr,
++  output logic [31:0]       long_floor,
+   output logic [4:0]        long_list_len,
+   output logic [15:0][9:0]  long_roots,
+   output logic [15:0][9:0]  long_inverses,
+@@ -33,6 +34,7 @@
+   output logic [8:0]        short_ncs,
+   output logic [6:0]        short_nwin,
+   output logic [7:0]        short_thr,
++  output logic [31:0]       short_floor,
+   output logic [4:0]        short_list_len,
+   output logic [15:0][9:0]  short_roots,
+   output logic [15:0][9:0]  short_inverses
+@@ -45,6 +47,7 @@
+   localparam logic [9:0] CTRL_ADDRESS       = 10'h002;
+   localparam logic [9:0] FMT_STATUS_ADDRESS = 10'h003;
+   localparam logic [9:0] BUSY_COUNT_ADDRESS = 10'h004;
++  localparam logic [8:0] FLOOR_ADDRESS      = 9'h008;
+ 
+   // ------------------------------------------------------------
+   // Register state
+@@ -118,6 +121,12 @@
+   logic        read_error;
+   logic [31:0] read_value;
+   logic [9:0]  root_limit;
++  logic        is_floor;
++  logic        floor_short;
++  logic        floor_locked;
++  logic        floor_write;
++  logic        floor_error;
++  logic [31:0] floor_read_value;
+ 
+   assign long_locked  = long_enable | ~long_idle;
+   assign short_locked = short_enable | ~short_idle;
+@@ -259,8 +268,8 @@
+           end
+           if (start) begin
+             active         <= 1'b1;
+-            response_rdata <= request_write ? 32'd0 : read_value;
+-            response_error <= request_write ? write_error : read_error;
++            response_rdata <= request_write ? 32'd0 : floor_read_value;
++            response_error <= floor_error;
+             search_short   <= format_short;
+             search_slot    <= slot;
+             search_inverse <= 10'd1;
+@@ -303,6 +312,33 @@
+     end
+   end
+ 
++  // ------------------------------------------------------------
++  // Floors
++  // ------------------------------------------------------------
++
++  // Kept beside the decode above, so that no other register's write
++  // or read logic changes with them
++  assign is_floor     = request_address[9:1] == FLOOR_ADDRESS;
++  assign floor_short  = request_address[0];
++  assign floor_locked = floor_short ? short_locked : long_locked;
++
++  assign floor_error      = is_floor ? (request_write & floor_locked)
++                                     : (request_write ? write_error : read_error);
++  assign floor_read_value = is_floor ? (floor_short ? short_floor : long_floor) : read_value;
++  assign floor_write      = (state == IDLE) & armed & request & request_write & is_floor & ~floor_locked;
++
++  always_ff @(posedge clk) begin
++    if (rst) begin
++      long_floor  <= '0;
++      short_floor <= '0;
++    end else if (floor_write) begin
++      if (floor_short)
++        short_floor <= request_wdata;
++      else
++        long_floor <= request_wdata;
++    end
++  end
++
+   // ------------------------------------------------------------
+   // Control and status
+   // ------------------------------------------------------------
+diff -ruN a/rtl/peak_detector.sv b/rtl/peak_detector.sv
+--- a/rtl/peak_detector.sv
++++ b/rtl/peak_detector.sv
+@@ -12,6 +12,7 @@
+   input  logic [8:0]  ncs,
+   input  logic [6:0]  nwin,
+   input  logic [7:0]  threshold_factor,
++  input  logic [31:0] detection_floor,
+ 
+   // Root descriptors in grant order
+   input  logic        descriptor_valid,
+@@ -213,13 +214,19 @@
+       endcase
+   end
+ 
++  // Floor folded into the limit: P >= FLOOR is P > FLOOR - 1, and
++  // when FLOOR > T that test implies P > T.
++  logic floor_binds;
++
++  assign floor_binds = detection_floor > limit[head_buffer];
++
+   always_ff @(posedge clk) begin
+     if (start) begin
+       root_occasion   <= head_occasion;
+       root_last       <= head_last;
+       root_buffer     <= head_buffer;
+       root_mean       <= mean[head_buffer];
+-      root_limit      <= limit[head_buffer];
++      root_limit      <= floor_binds ? detection_floor - 32'd1 : limit[head_buffer];
+       root_limit_over <= limit_over[head_buffer];
+       root_base       <= 8'(11'(head_slot) * 11'(nwin));
+     end
+diff -ruN a/rtl/prach_top.sv b/rtl/prach_top.sv
+--- a/rtl/prach_top.sv
++++ b/rtl/prach_top.sv
+@@ -143,6 +143,7 @@
+   logic [8:0]        long_ncs;
+   logic [6:0]        long_nwin;
+   logic [7:0]        long_thr;
++  logic [31:0]       long_floor;
+   logic [4:0]        long_list_len;
+   logic [15:0][9:0]  long_roots;
+   logic [15:0][9:0]  long_inverses;
+@@ -150,6 +151,7 @@
+   logic [8:0]        short_ncs;
+   logic [6:0]        short_nwin;
+   logic [7:0]        short_thr;
++  logic [31:0]       short_floor;
+   logic [4:0]        short_list_len;
+   logic [15:0][9:0]  short_roots;
+   logic [15:0][9:0]  short_inverses;
+@@ -232,6 +234,7 @@
+     .long_ncs          (long_ncs),
+     .long_nwin         (long_nwin),
+     .long_thr          (long_thr),
++    .long_floor        (long_floor),
+     .long_list_len     (long_list_len),
+     .long_roots        (long_roots),
+     .long_inverses     (long_inverses),
+@@ -239,6 +242,7 @@
+     .short_ncs         (short_ncs),
+     .short_nwin        (short_nwin),
+     .short_thr         (short_thr),
++    .short_floor       (short_floor),
+     .short_list_len    (short_list_len),
+     .short_roots       (short_roots),
+     .short_inverses    (short_inverses)
+@@ -594,6 +598,7 @@
+     .ncs                 (long_ncs),
+     .nwin                (long_nwin),
+     .threshold_factor    (long_thr),
++    .detection_floor     (long_floor),
+     .descriptor_valid    (long_desc_valid),
+     .descriptor_occasion (long_desc_occasion),
+     .descriptor_slot     (long_desc_slot),
+@@ -629,6 +634,7 @@
+     .ncs                 (short_ncs),
+     .nwin                (short_nwin),
+     .threshold_factor    (short_thr),
++    .detection_floor     (short_floor),
+     .descriptor_valid    (short_desc_valid),
+     .descriptor_occasion (short_desc_occasion),
+     .descriptor_slot     (short_desc_slot),

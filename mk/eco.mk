@@ -1,0 +1,92 @@
+# ==============================================================
+# eco.mk  Release 1.1 as a functional ECO on the 1.0 layout
+# ==============================================================
+
+.PHONY: eco-tree eco-synth
+
+ECO_VARIANT := eco11
+ECO_DIR     := $(BUILD)/eco
+ECO_TREE    := $(ECO_DIR)/tree
+ECO_RESULTS := $(FLOW_WORK)/results/asap7/prach/$(ECO_VARIANT)
+ECO_REPORTS := $(FLOW_WORK)/reports/asap7/prach/$(ECO_VARIANT)
+ECO_LOGS    := $(FLOW_WORK)/logs/asap7/prach/$(ECO_VARIANT)
+BASE_RESULTS := $(FLOW_WORK)/results/asap7/prach/base
+
+ECO_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(abspath eco/config.mk) \
+  WORK_HOME=$(FLOW_WORK) \
+  FLOW_VARIANT=$(ECO_VARIANT) \
+  DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+  $(ORFS_ARGS)
+
+# --------------------------------------------------------------
+# Patched copy
+# --------------------------------------------------------------
+
+# The copy is made afresh each time; later stages compare content.
+eco-tree:
+	rm -rf $(ECO_TREE).new
+	mkdir -p $(ECO_TREE).new
+	cp -r rtl tb model tests doc design.json $(ECO_TREE).new/
+	patch -d $(ECO_TREE).new -p1 --quiet --no-backup-if-mismatch < eco/rtl.patch
+	if [ -s eco/test.patch ]; then \
+	  patch -d $(ECO_TREE).new -p1 --quiet --no-backup-if-mismatch < eco/test.patch; fi
+	rm -rf $(ECO_TREE)
+	mv $(ECO_TREE).new $(ECO_TREE)
+
+# --------------------------------------------------------------
+# Synthesis with the 1.0 settings
+# --------------------------------------------------------------
+
+ECO_SYNTH_INPUTS = $(ECO_TREE)/rtl/*.sv flow/config.mk flow/scan_swap.tcl eco/config.mk \
+                   constraints/prach_flow.sdc scripts/setup_platform.sh
+
+eco-synth: eco-tree platform
+	stamp=$$(cat $(ECO_SYNTH_INPUTS) | sha256sum | cut -d' ' -f1); \
+	if [ "$$stamp" != "$$(cat $(ECO_RESULTS)/.stamp_synth 2>/dev/null)" ] || [ ! -f $(ECO_RESULTS)/1_2_yosys.v ]; then \
+	  rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS); \
+	  $(ECO_ORFS) synth; \
+	  echo $$stamp > $(ECO_RESULTS)/.stamp_synth; \
+	fi
+
+# --------------------------------------------------------------
+# Functional patch, register by register
+# --------------------------------------------------------------
+
+.PHONY: eco-patch eco-apply
+
+ECO_PATCH := $(ECO_DIR)/patch.json
+
+eco-patch: eco-synth finish
+	python3 eco/find_patch.py $(BASE_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v \
+	  $(BASE_RESULTS)/6_final.v $(PLATFORM_DIR)/lef $(PLATFORM_DIR)/lib/NLDM $(ECO_PATCH) $(ECO_DIR)/patch.rpt
+
+# The patch goes into a copy of the 1.0 routed database
+eco-apply: eco-patch
+	cp $(BASE_RESULTS)/6_final.odb $(ECO_RESULTS)/5_eco_start.odb
+	cp $(BASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_eco_start.sdc
+	ECO_PATCH=$(abspath $(ECO_PATCH)) $(ECO_ORFS) run RUN_SCRIPT=$(abspath eco/eco_apply.tcl) \
+	  RUN_LOG_NAME_STEM=5_eco_apply
+	test -f $(ECO_RESULTS)/5_eco_placed.odb
+
+# --------------------------------------------------------------
+# Routing, extraction, repair and the final stage
+# --------------------------------------------------------------
+
+.PHONY: eco-route eco-repair eco-finish
+
+eco-route: eco-apply
+	$(ECO_ORFS) run RUN_SCRIPT=$(abspath eco/eco_route.tcl) RUN_LOG_NAME_STEM=5_eco_route
+	test -f $(ECO_RESULTS)/5_eco_routed.odb
+
+eco-repair: eco-route
+	ECO_EXTRACT_DB=5_eco_routed.odb ECO_EXTRACT_SPEF=5_eco_routed.spef \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(abspath eco/eco_extract.tcl) RUN_LOG_NAME_STEM=5_eco_extract
+	$(ECO_ORFS) run RUN_SCRIPT=$(abspath eco/eco_repair.tcl) RUN_LOG_NAME_STEM=5_eco_repair
+	test -f $(ECO_RESULTS)/5_route.odb
+
+eco-finish: eco-repair
+	rm -f $(ECO_RESULTS)/6_*
+	$(ECO_ORFS) do-finish
+	$(ECO_ORFS) do-gds
+	test -f $(ECO_RESULTS)/6_final.gds
