@@ -153,7 +153,8 @@ test-check-floorplan:
 # Model, cases and unit benches
 # --------------------------------------------------------------
 
-.PHONY: test-model test-cases test-unit picture picture-routed report-risks signoff signoff-function signoff-early ci ci-function ci-flow
+.PHONY: test-model test-cases test-unit picture picture-routed report-risks signoff signoff-base signoff-function signoff-early \
+        ci ci-function ci-flow
 
 SIGNOFF      := signoff
 SIGNOFF_JOBS ?= 4
@@ -189,7 +190,14 @@ signoff-function:
 OWN_CHECKS := check-shape check-floorplan check-cells check-clocks check-scan check-reset-x check-idle-power \
               check-read-latency
 
-signoff: finish
+# Release 1.0 first, then the 1.1 ECO on its database
+signoff:
+	status=0; \
+	$(MAKE) signoff-base || status=1; \
+	$(MAKE) signoff-eco || status=1; \
+	exit $$status
+
+signoff-base: finish
 	$(MAKE) handoff
 	$(MAKE) picture-routed
 	$(MAKE) report-risks

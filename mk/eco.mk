@@ -90,3 +90,58 @@ eco-finish: eco-repair
 	$(ECO_ORFS) do-finish
 	$(ECO_ORFS) do-gds
 	test -f $(ECO_RESULTS)/6_final.gds
+
+# --------------------------------------------------------------
+# Project checks on the ECO database
+# --------------------------------------------------------------
+
+.PHONY: eco-checks
+
+ECO_CHECKS := check-shape check-floorplan check-cells check-clocks check-scan check-reset-x check-idle-power \
+              check-read-latency
+
+# The checks of 1.0, on the ECO's results, the patched RTL and its
+# bench; the floorplan check reads the final database, since the ECO
+# has no placement stage of its own
+ECO_CHECK_ARGS = FLOW_VARIANT=$(ECO_VARIANT) CHECKS=$(BUILD)/checks_eco DESIGN_FILE=eco/design.json \
+                 PROBES_FILE=$(ECO_TREE)/tb/prach_probes.sv RESET_X_RTL=$(ECO_TREE)/rtl \
+                 PLACED_ODB=$(ECO_RESULTS)/6_final.odb
+
+eco-checks:
+	mkdir -p $(BUILD)/signoff_eco
+	status=0; \
+	for check in $(ECO_CHECKS); do \
+	  if $(MAKE) $$check $(ECO_CHECK_ARGS) > $(BUILD)/signoff_eco/$$check.log 2>&1; then \
+	    echo "eco-checks: $$check passed"; \
+	  else \
+	    echo "eco-checks: $$check FAILED, see $(BUILD)/signoff_eco/$$check.log"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+# --------------------------------------------------------------
+# Sign-off of release 1.1
+# --------------------------------------------------------------
+
+.PHONY: eco-frozen signoff-eco
+
+ECO_FROZEN := signoff/prach_eco.frozen.toml
+
+# The committed exceptions must be those that the ECO stages wrote
+eco-frozen:
+	python3 eco/frozen_except.py $(ECO_RESULTS)/5_eco_changes.txt $(ECO_RESULTS)/5_eco_repair.txt \
+	  $(ECO_DIR)/frozen.toml
+	diff $(ECO_DIR)/frozen.toml $(ECO_FROZEN) \
+	  || { echo "eco-frozen: $(ECO_FROZEN) differs from what the ECO wrote, see $(ECO_DIR)/frozen.toml"; exit 1; }
+
+signoff-eco: eco-finish
+	$(MAKE) eco-frozen
+	$(MAKE) handoff FLOW_VARIANT=$(ECO_VARIANT) HANDOFF_DIR=$(BUILD)/handoff_eco
+	mkdir -p $(BUILD)/signoff
+	status=0; \
+	$(SIGNOFF) run signoff/prach_eco.toml --out $(BUILD)/signoff/eco -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
+	  > $(BUILD)/signoff/eco.log 2>&1 & run=$$!; \
+	$(MAKE) eco-checks || status=1; \
+	wait $$run || status=1; \
+	cat $(BUILD)/signoff/eco.log; \
+	exit $$status

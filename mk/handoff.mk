@@ -24,8 +24,10 @@ HANDOFF_MANIFEST   := $(HANDOFF_DIR)/MANIFEST
 # KLayout's Python module reads the GDS for the check
 HANDOFF_PYTHON     ?= $(or $(PYTHON_EXE),python3)
 
+# The functional views keep the names of release 1.0
 HANDOFF_CORNERS    := slow typical fast
-HANDOFF_LIBERTY    := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/prach_$(corner).lib)
+HANDOFF_LIBERTY    := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/prach_$(corner).lib) \
+                      $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/prach_shift_$(corner).lib)
 HANDOFF_MODES      := func shift
 HANDOFF_SDC        := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/prach_$(mode).sdc)
 HANDOFF_FILES      := $(HANDOFF_DIR)/prach.gds $(HANDOFF_DIR)/prach.lef $(HANDOFF_LIBERTY) \
@@ -86,14 +88,25 @@ $(HANDOFF_DIR)/prach.scandef: $(HANDOFF_ODB) $(HANDOFF_DIR)/.source scripts/hand
 	PRACH_ODB=$(HANDOFF_ODB) PRACH_SCANDEF=$@ \
 	  $(HANDOFF_SESSION) scripts/handoff_scan.tcl 2>&1 | tee $(HANDOFF_LOG)/scan.log
 
-# One session for each corner, with only that corner's libraries
+# One session for each corner and mode, with only that corner's
+# libraries. Every view has a library name of its own, so that the
+# chip can read both modes of a corner side by side.
+liberty_view = PRACH_LIBS="$$($(ORFS) $(addprefix print-,$(HANDOFF_LIBS_$*)))" \
+	  PRACH_ODB=$(HANDOFF_ODB) PRACH_CORNER=$* PRACH_SDC=$(1) PRACH_LIBRARY=$(2) \
+	  PRACH_PARASITICS=$(HANDOFF_PARASITICS) PRACH_LIBERTY=$@ PRACH_WORK=$(HANDOFF_DIR)/work \
+	  PRACH_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules PRACH_SET_RC=$(PLATFORM_DIR)/setRC.tcl \
+	  $(HANDOFF_SESSION) scripts/handoff_liberty.tcl 2>&1 | tee $(HANDOFF_LOG)/$(3).log
+
 $(HANDOFF_DIR)/prach_%.lib: $(HANDOFF_ODB) $(HANDOFF_DIR)/.source scripts/handoff_liberty.tcl \
                             constraints/prach_view.sdc constraints/prach_func.sdc constraints/prach_flow.sdc
-	PRACH_LIBS="$$($(ORFS) $(addprefix print-,$(HANDOFF_LIBS_$*)))" \
-	PRACH_ODB=$(HANDOFF_ODB) PRACH_CORNER=$* PRACH_SDC=constraints/prach_view.sdc \
-	PRACH_PARASITICS=$(HANDOFF_PARASITICS) PRACH_LIBERTY=$@ PRACH_WORK=$(HANDOFF_DIR)/work \
-	PRACH_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules PRACH_SET_RC=$(PLATFORM_DIR)/setRC.tcl \
-	  $(HANDOFF_SESSION) scripts/handoff_liberty.tcl 2>&1 | tee $(HANDOFF_LOG)/liberty_$*.log
+	$(call liberty_view,constraints/prach_view.sdc,prach_top_$*,liberty_$*)
+
+# Make takes this rule for prach_shift_slow.lib and the like, whose
+# stem is the shorter here
+$(HANDOFF_DIR)/prach_shift_%.lib: $(HANDOFF_ODB) $(HANDOFF_DIR)/.source scripts/handoff_liberty.tcl \
+                                  constraints/prach_view_shift.sdc constraints/prach_shift.sdc \
+                                  constraints/prach_flow.sdc
+	$(call liberty_view,constraints/prach_view_shift.sdc,prach_top_shift_$*,liberty_shift_$*)
 
 # One session for each mode, at the slow corner. The mode file is read
 # as the flow reads it once the tree is built, so that at_mean_arrival
@@ -171,6 +184,7 @@ test-handoff-faults:
 	@$(call expect_view_failure,liberty_truncated,a Liberty view cut in half,'^FAIL  Liberty fast ')
 	@$(call expect_view_failure,liberty_pin_renamed,a Liberty view with one pin renamed,'^FAIL  Liberty typical pins .*rpt_vld')
 	@$(call expect_view_failure,liberty_direction_flipped,a Liberty view with one direction flipped,'^FAIL  Liberty fast pins .*rpt_valid')
+	@$(call expect_view_failure,liberty_shift_direction_flipped,a shift Liberty view with one direction flipped,'^FAIL  Liberty shift typical pins .*rpt_valid')
 	@$(call expect_view_failure,lef_pin_renamed,an abstract with one pin renamed,'^FAIL  LEF pins .*rpt_vld')
 	@$(call expect_view_failure,lef_direction_flipped,an abstract with one direction flipped,'^FAIL  LEF pins .*rpt_valid')
 	@$(call expect_view_failure,netlist_pin_renamed,a netlist with one port renamed,'^FAIL  LEF pins .*rpt_vld')

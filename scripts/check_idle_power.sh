@@ -17,7 +17,9 @@ fail() {
 for name in POWER_NETLIST POWER_ODB POWER_SPEF POWER_LIBS POWER_SDC POWER_WORK CELL_MODELS CHECK_THREADS; do
   [ -n "${!name:-}" ] || fail "$name is not set"
 done
-for file in "$POWER_NETLIST" "$POWER_ODB" "$CELL_MODELS" "$POWER_SDC" tests/power/power_main.cpp design.json; do
+design_file=${DESIGN_FILE:-design.json}
+
+for file in "$POWER_NETLIST" "$POWER_ODB" "$CELL_MODELS" "$POWER_SDC" tests/power/power_main.cpp "$design_file"; do
   [ -r "$file" ] || fail "cannot read $file"
 done
 [ "$POWER_SPEF" = estimate ] || [ -r "$POWER_SPEF" ] || fail "cannot read $POWER_SPEF"
@@ -26,8 +28,8 @@ for tool in verilator openroad python3 timeout; do
 done
 
 mkdir -p "$POWER_WORK"
-period_ns=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
-bench_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+period_ns=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design_file")
+bench_files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design_file")
 
 # --------------------------------------------------------------
 # Bench on the netlist

@@ -17,7 +17,10 @@ fail() {
 for name in LATENCY_NETLIST LATENCY_MODELS LATENCY_NETLIST_MODELS LATENCY_WORK CELL_MODELS CHECK_THREADS; do
   [ -n "${!name:-}" ] || fail "$name is not set"
 done
-for file in "$LATENCY_NETLIST" "$CELL_MODELS" design.json tb/prach_probes.sv; do
+design_file=${DESIGN_FILE:-design.json}
+probes_file=${PROBES_FILE:-tb/prach_probes.sv}
+
+for file in "$LATENCY_NETLIST" "$CELL_MODELS" "$design_file" "$probes_file"; do
   [ -r "$file" ] || fail "cannot read $file"
 done
 for folder in "$LATENCY_MODELS" "$LATENCY_NETLIST_MODELS"; do
@@ -28,9 +31,9 @@ for tool in verilator python3 timeout sha256sum; do
 done
 
 mkdir -p "$LATENCY_WORK"
-period_ns=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
-rtl_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-bench_files="$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))') tb/prach_probes.sv"
+period_ns=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design_file")
+rtl_files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design_file")
+bench_files="$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design_file") $probes_file"
 
 gates="long_path short_path tail accumulator detector config"
 roles="long_bins short_bins long_profiles short_profile window_sets delay_lines"
@@ -84,7 +87,7 @@ run netlist || problems+=("the netlist run stopped, see $LATENCY_WORK/netlist/wo
 # Figures of both designs
 # --------------------------------------------------------------
 
-echo "rtl      design.json files with the models in $LATENCY_MODELS"
+echo "rtl      $design_file files with the models in $LATENCY_MODELS"
 echo "netlist  $LATENCY_NETLIST with the models in $LATENCY_NETLIST_MODELS"
 for design in rtl netlist; do
   grep '^FIGURE ' "$LATENCY_WORK/$design/workload.log" | sed "s/^/$(printf '%-8s ' $design)/" || true

@@ -7,10 +7,18 @@
 # openroad, it also reads the abstract into a database against the
 # netlist's ports, and the scan definition against the database it was
 # traced from.
-set corners      {slow typical fast}
 set top          prach_top
 set supply_pins  {VDD POWER VSS GROUND}
 set supply_layer M9
+
+# Liberty views as label, file and library, functional mode first
+set liberty_views {}
+foreach corner {slow typical fast} {
+  lappend liberty_views $corner prach_$corner.lib prach_top_$corner
+}
+foreach corner {slow typical fast} {
+  lappend liberty_views "shift $corner" prach_shift_$corner.lib prach_top_shift_$corner
+}
 
 # GDS coordinates are in quarter nanometres, LEF ones in nanometres
 set outline_tolerance 0.0005
@@ -341,19 +349,19 @@ proc run_checks {} {
   # Liberty
   # ------------------------------------------------------------
 
-  foreach corner $::corners {
-    set liberty [file join $folder prach_$corner.lib]
+  foreach {view file library} $::liberty_views {
+    set liberty [file join $folder $file]
     set supply [regexp -all {pg_pin\((VDD|VSS)\)} [contents $liberty]]
-    verdict [expr {$supply == 2}] "Liberty $corner supply" "$supply pg_pins"
+    verdict [expr {$supply == 2}] "Liberty $view supply" "$supply pg_pins"
     if {[catch {read_liberty $liberty} message]} {
-      verdict 0 "Liberty $corner" "cannot read: $message"
-      verdict 0 "Liberty $corner pins" "not read"
+      verdict 0 "Liberty $view" "cannot read: $message"
+      verdict 0 "Liberty $view pins" "not read"
       continue
     }
-    set cell [get_lib_cells -quiet prach_top_$corner/$::top]
-    if {![llength $cell]} {
-      verdict 0 "Liberty $corner" "no cell $::top in library prach_top_$corner"
-      verdict 0 "Liberty $corner pins" "not read"
+    set cell [get_lib_cells -quiet $library/$::top]
+    if {[llength $cell] != 1} {
+      verdict 0 "Liberty $view" "[llength $cell] cells $::top in libraries named $library"
+      verdict 0 "Liberty $view pins" "not read"
       continue
     }
     set ports [liberty_ports $cell]
@@ -364,9 +372,9 @@ proc run_checks {} {
     dict for {name direction} $ports {
       if {$direction eq "output" && ![dict exists $timed $name]} { lappend untimed_outputs $name }
     }
-    verdict [expr {[llength $arcs] > 0 && ![llength $untimed_outputs]}] "Liberty $corner" \
+    verdict [expr {[llength $arcs] > 0 && ![llength $untimed_outputs]}] "Liberty $view" \
       "[dict size $ports] ports, [llength $arcs] arc sets, [llength $untimed_outputs] outputs untimed [lrange $untimed_outputs 0 3]"
-    compare_ports "Liberty $corner pins" Liberty $reference $ports
+    compare_ports "Liberty $view pins" Liberty $reference $ports
   }
 
   # ------------------------------------------------------------

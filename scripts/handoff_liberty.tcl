@@ -79,6 +79,7 @@ proc write_view {} {
   set sdc_file   [readable [required PRACH_SDC]]
   set parasitics [required PRACH_PARASITICS]
   set output     [required PRACH_LIBERTY]
+  set library    [required PRACH_LIBRARY]
   set work_dir   [required PRACH_WORK]
 
   # ------------------------------------------------------------
@@ -145,7 +146,8 @@ proc write_view {} {
       }
       define_process_corner -ext_model_index 0 X
       extract_parasitics -ext_model_file [readable [required PRACH_RCX_RULES]]
-      set spef_file [file join $work_dir prach_$corner.spef]
+      # Named after the view, since both modes of a corner run at once
+      set spef_file [file join $work_dir [file rootname [file tail $output]].spef]
       write_spef $spef_file
       read_spef $spef_file
       file delete $spef_file
@@ -190,7 +192,7 @@ proc write_view {} {
   report_worst_slack -min
 
   set partial $output.partial
-  write_timing_model -library_name prach_top_$corner -cell_name prach_top $partial
+  write_timing_model -library_name $library -cell_name prach_top $partial
   if {![file exists $partial] || [file size $partial] == 0} {
     error "write_timing_model wrote nothing"
   }

@@ -25,6 +25,13 @@ read -r run commit < "$release" || fail "cannot read $release"
 read -r database gds spef parasitics < "$source" || fail "cannot read $source"
 [ -n "$parasitics" ] || fail "$source gives no database, GDS, SPEF and parasitics mode"
 
+# Name column fits the longest view name
+width=20
+for file in "$@"; do
+  name=$(basename "$file")
+  [ ${#name} -le $width ] || width=${#name}
+done
+
 # Header
 {
   echo "# MANIFEST  Hand-off views of prach_top"
@@ -33,7 +40,7 @@ read -r database gds spef parasitics < "$source" || fail "cannot read $source"
   printf '%-12s %s\n' database "$database" gds "$gds" spef "$spef" parasitics "$parasitics"
   printf '%-12s %s\n' openroad "$(openroad -version 2>/dev/null | head -n 1)"
   echo
-  printf '%-20s %12s  %s\n' file bytes sha256
+  printf "%-${width}s %12s  %s\n" file bytes sha256
 } > "$manifest.partial"
 
 # Views
@@ -41,7 +48,7 @@ for file in "$@"; do
   [ -s "$file" ] || fail "$file is missing or empty"
   bytes=$(stat -L -c %s "$file")
   sum=$(sha256sum "$file" | cut -d ' ' -f 1)
-  printf '%-20s %12s  %s\n' "$(basename "$file")" "$bytes" "$sum" >> "$manifest.partial"
+  printf "%-${width}s %12s  %s\n" "$(basename "$file")" "$bytes" "$sum" >> "$manifest.partial"
 done
 
 mv "$manifest.partial" "$manifest"

@@ -54,6 +54,10 @@ def rename_in_netlist(text):
     return substitute(rf"(\n\s*output\s+){PIN}\s*;", rf"\g<1>{RENAMED};", text)
 
 
+def flip_in_liberty(text):
+    return substitute(rf'(pin\("{PIN}"\)\s*\{{\s*direction\s*:\s*)output\s*;', r"\g<1>input;", text)
+
+
 def outline_in_gds(source, target):
     import klayout.db as db
 
@@ -77,8 +81,8 @@ def widen_lef(text):
 FAULTS = {
     "liberty_truncated": ("prach_fast.lib", cut),
     "liberty_pin_renamed": ("prach_typical.lib", edit(lambda text: substitute(rf'pin\("{PIN}"\)', f'pin("{RENAMED}")', text))),
-    "liberty_direction_flipped": ("prach_fast.lib", edit(lambda text: substitute(
-        rf'(pin\("{PIN}"\)\s*\{{\s*direction\s*:\s*)output\s*;', r"\g<1>input;", text))),
+    "liberty_direction_flipped": ("prach_fast.lib", edit(flip_in_liberty)),
+    "liberty_shift_direction_flipped": ("prach_shift_typical.lib", edit(flip_in_liberty)),
     "lef_pin_renamed": ("prach.lef", edit(lambda text: substitute(
         rf"(\n\s*END\s+){PIN}\n", rf"\g<1>{RENAMED}\n", substitute(rf"(\n\s*PIN\s+){PIN}\n", rf"\g<1>{RENAMED}\n", text)))),
     "lef_direction_flipped": ("prach.lef", edit(lambda text: substitute(

@@ -178,9 +178,9 @@ def pin_group(bit, direction, clock, indent):
     return lines
 
 
-def write_liberty(path, corner, voltage):
+def write_liberty(path, library, voltage):
     lines = [
-        f"library (prach_top_{corner}) {{",
+        f"library ({library}) {{",
         '  comment                        : "";',
         "  delay_model                    : table_lookup;",
         "  simulation                     : false;",
@@ -257,7 +257,8 @@ def main(folder):
     write_lef(os.path.join(folder, "prach.lef"))
     write_netlist(os.path.join(folder, "prach.v"))
     for corner, voltage in CORNERS.items():
-        write_liberty(os.path.join(folder, f"prach_{corner}.lib"), corner, voltage)
+        write_liberty(os.path.join(folder, f"prach_{corner}.lib"), f"prach_top_{corner}", voltage)
+        write_liberty(os.path.join(folder, f"prach_shift_{corner}.lib"), f"prach_top_shift_{corner}", voltage)
     write_gds(os.path.join(folder, "prach.gds"))
 
     # Views that the check only reads for their header or compares as copies
