@@ -262,6 +262,7 @@ ci-function: test-model test-cases test-check-shape test-check-floorplan check-r
              test-handoff-views
 	$(MAKE) test-unit
 	$(MAKE) signoff-function
+	$(MAKE) ci-eco
 
 ci-flow:
 	$(MAKE) place ORFS_ARGS="NUM_CORES=8 SKIP_REPORT_METRICS=1"

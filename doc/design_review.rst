@@ -10,7 +10,9 @@ Before design work the plan was reviewed against the requirements by working
 concrete cases through it and recomputing its budgets. Only faults shown by a
 failing case were kept. The first review gave R1 to R12, and a second review
 of the plan gave R13 to R17. R18 covers a later change of the architecture,
-the short window sets moved from flip-flops into macros. A blocking fault
+the short window sets moved from flip-flops into macros. E1 to E5 are the
+review of release 1.1, the detection floor made as an ECO on the release 1.0
+layout. A blocking fault
 stops the block from working or signing off, a serious one misses a
 requirement in some case, and a minor one is a wrong figure or rule that fails
 nothing alone.
@@ -188,3 +190,55 @@ The findings are listed below.
      - back-end unit testbench cases in ``tests/unit/back``, each with
        ``rpt_ready`` high, toggled, random and held low for a stretch;
        stall run
+   * - E1
+     - The patch makes the old decode gates of 0x040 dead and the ECO
+       removes them, and upsized cells move in legalization. A frozen
+       placement check fails on every removed or moved start cell, while
+       the plan exempted only new cells, which were never start cells.
+     - blocking
+     - The frozen table's exceptions list every added, removed and resized
+       cell by name, in groups with their reasons, written from the ECO
+       stages' own lists and compared with them by ``make eco-frozen``.
+       Only new cells are legalized, so no start cell moves. Setup is
+       repaired by same-footprint swaps first. Goals bound the cells
+       added, removed and moved and the nets routed again.
+     - the 1.1 sign-off run, frozen and goals checks
+   * - E2
+     - The release 1.0 registers run and the configuration unit bench
+       write and read 0x040 expecting ERROR. On the patched design both
+       end OKAY and the runs fail, so every 1.0 test cannot pass
+       unchanged.
+     - serious
+     - The test patch moves the probes to 0x050 and adds 0x040 and 0x044 to
+       the bench's register map. Equivalence with release 1.0 is claimed
+       for detection with both floors at 0 only.
+     - registers run and configuration unit bench on the patched copy
+   * - E3
+     - A variant that changes only the synthesized netlist keeps the 1.0
+       design file, so the RTL check compares the patched layout with the
+       1.0 RTL and the bench runs the 1.0 testbench.
+     - serious
+     - The 1.1 configuration names its own design file, which lists the
+       patched copy's RTL, bench and cases.
+     - the 1.1 sign-off run, rtl and bench checks
+   * - E4
+     - The cell-adding ECO had never routed to the end. Run 8's trial
+       stopped in the router's first pass, and the floor cuts many more
+       nets (new flip-flops, split scan nets, clock leaves, cones).
+     - serious
+     - The ECO routes only the nets whose pins changed, in a session of
+       their own with every other net held, and the insertion trial is
+       routed to the end first, with markers, memory and time recorded.
+     - the insertion trial's run record
+   * - E5
+     - With the compare one stage later, the flag flip-flop would be a
+       detector register. Hung on the configuration gate, which clocks
+       only during an access, it would keep a stale value and a window
+       below FLOOR would be reported.
+     - serious
+     - The floor is folded into the root's limit, so no detector register
+       is added and the 64 new flip-flops are the floor registers of the
+       configuration unit. Each new flip-flop takes the nearest leaf of
+       its own gate's tree and joins a chain of that branch.
+     - floor cases in the basic, registers and resets runs with the format
+       running; scan shift through every chain of the ECO database

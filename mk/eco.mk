@@ -145,3 +145,18 @@ signoff-eco: eco-finish
 	wait $$run || status=1; \
 	cat $(BUILD)/signoff/eco.log; \
 	exit $$status
+
+# --------------------------------------------------------------
+# Continuous integration of the patched copy
+# --------------------------------------------------------------
+
+.PHONY: ci-eco
+
+# The patches apply, the model and cases of the copy pass, and its
+# design file and bench pass sign-off's design and bench checks
+ci-eco: eco-tree
+	cd $(ECO_TREE) && python3 -m unittest model.test_model
+	rm -rf $(ECO_DIR)/cases
+	cd $(ECO_TREE) && python3 model/gen_cases.py --output $(abspath $(ECO_DIR))/cases
+	diff -r $(ECO_TREE)/tests/cases $(ECO_DIR)/cases
+	$(SIGNOFF) run signoff/prach_eco.toml --only design,bench --out $(BUILD)/signoff/eco_function -j $(SIGNOFF_JOBS)
