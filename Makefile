@@ -47,6 +47,7 @@ all: place
 include mk/checks.mk
 include mk/handoff.mk
 include mk/eco.mk
+include mk/eco_trial.mk
 
 # --------------------------------------------------------------
 # Technology set-up

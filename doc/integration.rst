@@ -20,8 +20,29 @@ timing and floorplan, and the Terek-PRACH Interface its ports, records and
 registers.
 
 Figures below name the run that gave them. Run 8 is the latest whole
-sign-off run (commit 536ae06), and it ended SIGNOFF PASS. Each hand-off
-states the run and the commit that made it in its manifest (section 10).
+sign-off run of release 1.0 (commit 536ae06), and it ended SIGNOFF PASS.
+Each hand-off states the run and the commit that made it in its manifest
+(section 10).
+
+Release 1.1 adds an absolute detection floor for each format, in the two
+registers below, and is made as an ECO on the release 1.0 layout (Terek-PRACH
+Specification, section 11). A window is reported when its maximum is
+greater than T and at least its format's floor. With both floors at their
+reset value of 0 the block detects and reports exactly as release 1.0.
+
+=============  ===========  ======  ======  =====  =================
+Offset         Name         Domain  Access  Reset  Range
+=============  ===========  ======  ======  =====  =================
+0x040          LONG_FLOOR   clk     RW      0      0 to 2^32 - 1
+0x044          SHORT_FLOOR  clk     RW      0      0 to 2^32 - 1
+=============  ===========  ======  ======  =====  =================
+
+A floor write answers ERROR as a THR write does: under core reset, while
+its format is enabled or not idle, and when its handshake meets a core
+reset. The pins, their order and shapes, the outline and the power grid of
+release 1.1 are those of release 1.0, and the supply-only layers M8 and M9
+are unchanged, so a chip floorplan made for release 1.0 takes release 1.1
+without change.
 
 
 2 Outline
@@ -190,10 +211,10 @@ The block assumes the following outside those budgets.
   block, crossings pass only through the synchronizer and handshake
   wrappers listed in the Terek-PRACH Specification, section 2.4.
 
-The Liberty views are written from the functional constraints without an
-input driver, so the chip's own drivers apply at its level. They describe
-the functional mode alone, so the chip takes shift-mode timing across the
-block from the netlist and the SPEF.
+The Liberty views are written without an input driver, so the chip's own
+drivers apply at its level. The functional views take the functional
+constraints and the shift views the shift constraints (section 10), so the
+chip can time scan shift across the block from the shift views.
 
 
 7 Power
@@ -256,6 +277,17 @@ three instances                            about 559 mW
 idle over sustained standard-cell power    10.6%
 =========================================  ===================================
 
+The flow's own final report also prints a static drop, 4.00% on VDD in
+run 8. It is computed at the slow corner with default vectorless activity,
+and with the layer resistances that the flow sets for its parasitic
+estimates. It is not the block's figure and must not be used in the chip's
+budget. Its worst node is an M1 rail at (123.47, 140.67) um, at the end of a
+row in the IFFT tail's twiddle multiplier where the rail runs 3.6 um past
+the last M5 strap into a macro halo. The flow's default activity puts
+264 uW on three cells there, against 4.0 uW under the workload, and the
+sign-off's analysis of the same database puts 1.3 mV on that node. The grid
+therefore needs no change there.
+
 The idle figure matters for the node's low-traffic energy budget. The
 block's root clock gates stop all units but the ingest front ends, the
 arbiter and the synchronizers when no occasion is queued.
@@ -316,6 +348,9 @@ LEF                        abstract with outline, signal pins on M4 and M5, supp
                            and routing obstructions
 Liberty                    timing model of the block at the slow (SS, 0.63 V, 100 C), typical
                            (TT, 0.70 V, 25 C) and fast (FF, 0.77 V, 0 C) corners
+Liberty, shift             timing model of the block in scan shift (both clocks at 100 MHz,
+                           ``scan_en`` free) at the same three corners, one library
+                           ``prach_top_shift_<corner>`` for each
 netlist                    final Verilog netlist with scan, and the scan definition
 SPEF                       parasitics extracted from the routed block
 SDC                        constraints of each mode (func and shift), written from the final
@@ -326,8 +361,30 @@ manifest                   ``MANIFEST``, with the run, the commit and each view'
                            SHA-256
 =========================  ====================================================================
 
+Each Liberty view is written by ``write_timing_model`` in an OpenROAD
+session of its own, with only its corner's libraries loaded, from the final
+database and its extracted parasitics. The functional views
+(``prach_slow.lib``, ``prach_typical.lib``, ``prach_fast.lib``) come from
+the func constraints and the shift views (``prach_shift_slow.lib``,
+``prach_shift_typical.lib``, ``prach_shift_fast.lib``) from the shift
+constraints, both without an input driver. The shift views leave
+``scan_en`` free, as the shift sign-off does, because with it held at 1 the
+flip-flops behind the clock gates have no clock in static timing and their
+arcs drop out of the model. Every view holds the clock-tree path arcs of
+``clk`` and ``hclk``, a setup and a hold arc from each input to its clock
+and a clock-to-output arc for each output, and the shift views also hold
+``scan_en`` to both clocks. The views hold no derate, clock uncertainty or
+input drive, which the chip applies at its own level. A clock-to-output arc
+has one table for the late and the early path. On the run 8 database at the
+slow corner with 5 fF, the ``scan_in`` arcs matched the netlist and SPEF
+within 0.01 ps, and ``clk`` to ``scan_out`` was 12.7 ps later than the
+netlist's late path and up to 29.2 ps later than its early path, so hold at
+the chip's receivers of ``scan_out`` is optimistic by that much. OpenSTA
+links ``prach_top`` to the first library read that defines it, so a timing
+session must read one mode's view of a corner.
+
 The views are held to each other before the manifest is written
-(``make handoff-check``). The netlist, the three Liberty views and the
+(``make handoff-check``). The netlist, the six Liberty views and the
 abstract must give the same signal pins with the same directions, the
 abstract's supply pins must be VDD and VSS on M9, the abstract's outline
 must equal the GDS top cell's extent, and the scan definition must list
@@ -384,8 +441,8 @@ macro layout                           none in the kit, merged by the chip from 
 antenna                                the kit's LEF has no antenna rules, so the abstract
                                        carries no antenna figures and antenna effects on chip
                                        nets into the block are not judged
-Liberty modes                          the views cover the functional mode; shift is timed by
-                                       the shift-mode SDC on the netlist and SPEF
+Liberty views                          no derate, uncertainty or input drive; the early
+                                       clock-to-output is up to 29 ps late (slow corner, run 8)
 reference registers                    the hand-off SDC names each port delay's reference
                                        register as chosen at the slow corner
 channel between instances              not specified by the block

@@ -73,6 +73,56 @@ utl::info FLW 981 "[llength $swapped_cells] cells to SLVT for setup"
 report_slack "After the swaps"
 
 # --------------------------------------------------------------
+# Setup on the patch's own cells
+# --------------------------------------------------------------
+
+# Swaps cannot shorten the patch's long new nets. Only the patch's
+# cells and nets may then be resized or buffered: every cell of the
+# 1.0 layout is held, so that no start cell changes size or place.
+set patch_cells {}
+set stream [open $::env(RESULTS_DIR)/5_eco_changes.txt]
+foreach line [split [read $stream] "\n"] {
+  if {[lindex $line 0] eq "added"} {
+    lappend patch_cells [lindex $line 1]
+  }
+}
+close $stream
+set patch_set [dict create]
+foreach name $patch_cells {
+  dict set patch_set $name 1
+}
+
+set before [dict create]
+set held {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+  if {![dict exists $patch_set [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
+set repaired {}
+set buffered {}
+if {[sta::worst_slack_cmd max] < 0} {
+  estimate_parasitics -placement
+  repair_design
+  repair_timing -setup -skip_pin_swap -skip_gate_cloning
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      lappend buffered $name
+    } elseif {[dict get $before $name] ne [[$inst getMaster] getName] && [dict exists $patch_set $name]} {
+      lappend repaired $name
+    }
+  }
+}
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
+utl::info FLW 986 "[llength $repaired] patch cells resized, [llength $buffered] buffers added for setup"
+report_slack "After the patch's own repair"
+
+# --------------------------------------------------------------
 # Hold by delay cells
 # --------------------------------------------------------------
 
@@ -115,12 +165,13 @@ report_slack "After the delay cells"
 # Legalize and route what the delay cells cut
 # --------------------------------------------------------------
 
-if {[llength $added]} {
+set movable [concat $added $buffered $repaired]
+if {[llength $movable]} {
   remove_fillers
   set locked {}
   foreach inst [$block getInsts] {
     set status [$inst getPlacementStatus]
-    if {$status in {PLACED FIRM} && [lsearch -exact $added [$inst getName]] < 0} {
+    if {$status in {PLACED FIRM} && [lsearch -exact $movable [$inst getName]] < 0} {
       lappend locked [list $inst $status]
       $inst setPlacementStatus LOCKED
     }
@@ -132,7 +183,7 @@ if {[llength $added]} {
   check_placement -verbose
 
   set nets {}
-  foreach name $added {
+  foreach name $movable {
     foreach iterm [[$block findInst $name] getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -157,6 +208,12 @@ foreach name $swapped_cells {
 }
 foreach name $added {
   puts $stream "added $name"
+}
+foreach name $buffered {
+  puts $stream "buffer $name"
+}
+foreach name $repaired {
+  puts $stream "patch_resized $name"
 }
 close $stream
 

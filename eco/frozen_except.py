@@ -19,6 +19,7 @@ REASONS = {
     "removed": "left without a load by the patch and removed",
     "resized": "swapped to its SLVT twin, same footprint, for setup",
     "hold": "delay cell added for hold",
+    "buffer": "buffer added on a net of the patch for setup",
 }
 
 
@@ -38,6 +39,8 @@ def main():
     for kind, name in read(changes):
         groups[kind].append(name)
     for kind, name in read(repair):
+        if kind == "patch_resized":
+            continue
         groups["hold" if kind == "added" else kind].append(name)
 
     lines = [

@@ -19,6 +19,13 @@ ECO_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DONT_USE_CELLS="$(DONT_USE_CELLS)" \
   $(ORFS_ARGS)
 
+# A stage runs again only when its inputs' content changed: each one
+# records the digest of its inputs, the previous stage's included.
+eco_digest = cat $(1) | sha256sum | cut -d' ' -f1
+eco_stale  = [ "$$($(call eco_digest,$(2)))" != "$$(cat $(ECO_RESULTS)/.stamp_$(1) 2>/dev/null)" ] \
+             || [ ! -f $(ECO_RESULTS)/.stamp_$(1) ]
+eco_record = $(call eco_digest,$(2)) > $(ECO_RESULTS)/.stamp_$(1)
+
 # --------------------------------------------------------------
 # Patched copy
 # --------------------------------------------------------------
@@ -57,17 +64,27 @@ eco-synth: eco-tree platform
 
 ECO_PATCH := $(ECO_DIR)/patch.json
 
+PATCH_INPUTS = $(BASE_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v $(BASE_RESULTS)/6_final.v eco/find_patch.py
+
 eco-patch: eco-synth finish
-	python3 eco/find_patch.py $(BASE_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v \
-	  $(BASE_RESULTS)/6_final.v $(PLATFORM_DIR)/lef $(PLATFORM_DIR)/lib/NLDM $(ECO_PATCH) $(ECO_DIR)/patch.rpt
+	if $(call eco_stale,patch,$(PATCH_INPUTS)) || [ ! -f $(ECO_PATCH) ]; then \
+	  python3 eco/find_patch.py $(BASE_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v \
+	    $(BASE_RESULTS)/6_final.v $(PLATFORM_DIR)/lef $(PLATFORM_DIR)/lib/NLDM $(ECO_PATCH) $(ECO_DIR)/patch.rpt; \
+	  $(call eco_record,patch,$(PATCH_INPUTS)); \
+	fi
 
 # The patch goes into a copy of the 1.0 routed database
+APPLY_INPUTS = $(ECO_RESULTS)/.stamp_patch $(ECO_PATCH) $(BASE_RESULTS)/6_final.def eco/eco_apply.tcl
+
 eco-apply: eco-patch
-	cp $(BASE_RESULTS)/6_final.odb $(ECO_RESULTS)/5_eco_start.odb
-	cp $(BASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_eco_start.sdc
-	ECO_PATCH=$(abspath $(ECO_PATCH)) $(ECO_ORFS) run RUN_SCRIPT=$(abspath eco/eco_apply.tcl) \
-	  RUN_LOG_NAME_STEM=5_eco_apply
-	test -f $(ECO_RESULTS)/5_eco_placed.odb
+	if $(call eco_stale,apply,$(APPLY_INPUTS)) || [ ! -f $(ECO_RESULTS)/5_eco_placed.odb ]; then \
+	  cp $(BASE_RESULTS)/6_final.odb $(ECO_RESULTS)/5_eco_start.odb && \
+	  cp $(BASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_eco_start.sdc && \
+	  ECO_PATCH=$(abspath $(ECO_PATCH)) $(ECO_ORFS) run RUN_SCRIPT=$(abspath eco/eco_apply.tcl) \
+	    RUN_LOG_NAME_STEM=5_eco_apply && \
+	  test -f $(ECO_RESULTS)/5_eco_placed.odb && \
+	  $(call eco_record,apply,$(APPLY_INPUTS)); \
+	fi
 
 # --------------------------------------------------------------
 # Routing, extraction, repair and the final stage
@@ -75,21 +92,36 @@ eco-apply: eco-patch
 
 .PHONY: eco-route eco-repair eco-finish
 
+ROUTE_INPUTS  = $(ECO_RESULTS)/.stamp_apply eco/eco_route.tcl eco/route_changed.tcl eco/route_scratch.tcl
+REPAIR_INPUTS = $(ECO_RESULTS)/.stamp_route eco/eco_extract.tcl eco/eco_repair.tcl
+FINISH_INPUTS = $(ECO_RESULTS)/.stamp_repair flow/final_rc.tcl flow/route.mk
+
 eco-route: eco-apply
-	$(ECO_ORFS) run RUN_SCRIPT=$(abspath eco/eco_route.tcl) RUN_LOG_NAME_STEM=5_eco_route
-	test -f $(ECO_RESULTS)/5_eco_routed.odb
+	if $(call eco_stale,route,$(ROUTE_INPUTS)) || [ ! -f $(ECO_RESULTS)/5_eco_routed.odb ]; then \
+	  rm -f $(ECO_RESULTS)/5_eco_routed.odb && \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(abspath eco/eco_route.tcl) RUN_LOG_NAME_STEM=5_eco_route && \
+	  test -f $(ECO_RESULTS)/5_eco_routed.odb && \
+	  $(call eco_record,route,$(ROUTE_INPUTS)); \
+	fi
 
 eco-repair: eco-route
-	ECO_EXTRACT_DB=5_eco_routed.odb ECO_EXTRACT_SPEF=5_eco_routed.spef \
-	  $(ECO_ORFS) run RUN_SCRIPT=$(abspath eco/eco_extract.tcl) RUN_LOG_NAME_STEM=5_eco_extract
-	$(ECO_ORFS) run RUN_SCRIPT=$(abspath eco/eco_repair.tcl) RUN_LOG_NAME_STEM=5_eco_repair
-	test -f $(ECO_RESULTS)/5_route.odb
+	if $(call eco_stale,repair,$(REPAIR_INPUTS)) || [ ! -f $(ECO_RESULTS)/5_route.odb ]; then \
+	  rm -f $(ECO_RESULTS)/5_route.odb && \
+	  ECO_EXTRACT_DB=5_eco_routed.odb ECO_EXTRACT_SPEF=5_eco_routed.spef \
+	    $(ECO_ORFS) run RUN_SCRIPT=$(abspath eco/eco_extract.tcl) RUN_LOG_NAME_STEM=5_eco_extract && \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(abspath eco/eco_repair.tcl) RUN_LOG_NAME_STEM=5_eco_repair && \
+	  test -f $(ECO_RESULTS)/5_route.odb && \
+	  $(call eco_record,repair,$(REPAIR_INPUTS)); \
+	fi
 
 eco-finish: eco-repair
-	rm -f $(ECO_RESULTS)/6_*
-	$(ECO_ORFS) do-finish
-	$(ECO_ORFS) do-gds
-	test -f $(ECO_RESULTS)/6_final.gds
+	if $(call eco_stale,finish,$(FINISH_INPUTS)) || [ ! -f $(ECO_RESULTS)/6_final.gds ]; then \
+	  rm -f $(ECO_RESULTS)/6_* && \
+	  $(ECO_ORFS) do-finish && \
+	  $(ECO_ORFS) do-gds && \
+	  test -f $(ECO_RESULTS)/6_final.gds && \
+	  $(call eco_record,finish,$(FINISH_INPUTS)); \
+	fi
 
 # --------------------------------------------------------------
 # Project checks on the ECO database

@@ -8,7 +8,8 @@ corner in the flow's constraints (scan_en free). Runs 1 to 5 stop before
 the clock tree, so hold, overflow and DRC were not judged there; run 6
 gives hold at the fast corner, runs 7 and 8 the sign-off command's
 extracted timing at both corners and its DRC marker count. Area is standard-cell
-area.
+area. Run 9 gives the ECO session's slack on the 1.0 parasitics and, as
+DRC, the sign-off routing check's markers. It built no GDS.
 
 ===  ==============================  ========  =========  ======  ========  =====  ==========  ==========================================
 Run  Stage reached                   WNS (ps)  TNS (ps)   Hold    Overflow  DRC    Area (um2)  Outcome
@@ -21,6 +22,7 @@ Run  Stage reached                   WNS (ps)  TNS (ps)   Hold    Overflow  DRC 
 6    clock tree with repair          -248.3    -18,047.3  -111.6  --        --     not kept    tree skew 471 ps; next stage's work
 7    routed, GDS, ECO, sign-off      +0.04     0.0        -7.6    0         33,813 15,483      first whole sign-off run; misses listed
 8    routed, GDS, ECO, sign-off      +9.99     0.0        +7.43   0         0      15,513      SIGNOFF PASS; misses of run 7 fixed
+9    ECO insertion trial, routed     +9.99     0.0        +12.00  --        0      --          cut nets routed clean, not a release
 ===  ==============================  ========  =========  ======  ========  =====  ==========  ==========================================
 
 The area of run 1 is before scan, that of run 2 after the scan swap, and

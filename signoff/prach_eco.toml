@@ -2,7 +2,7 @@
 # prach_eco.toml  Sign-off of release 1.1, the floor ECO
 # ==============================================================
 
-include = "signoff/prach.limits.toml"
+include = ["signoff/prach.limits.toml", "signoff/prach_eco.frozen.toml"]
 name    = "prach-eco"
 design  = "eco/design.json"
 patience = 4
