@@ -181,3 +181,26 @@ input_ns = [0.0, 0.0]
 output_ns = [0.0, 0.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
+
+# --------------------------------------------------------------
+# Bounds of the ECO, from the patch's size
+# --------------------------------------------------------------
+
+# The patch adds 1,335 cells and removes 488, and 1,999 nets lose their
+# wires (run 10). The bounds leave 10% for the timing repair's cells and
+# the router's released nets; no start cell may move.
+[[goal]]
+figure = "cells_added"
+max    = 1470
+
+[[goal]]
+figure = "cells_removed"
+max    = 540
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 2400

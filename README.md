@@ -13,20 +13,26 @@ withdraws the 256x128 shape.
 
 ![Routed layout](runs/prach_routed.png)
 
-Run 8 took the frozen RTL to a routed GDS, and `make signoff` from a clean
-checkout at commit 536ae06 gave **SIGNOFF PASS** at the level `prach`, with
-every project check passing; `signoff/pending` is empty. The picture is the
-flow's own drawing of run 8's routed database. The RTL is frozen and the
-outline fixed: die 262.224 x 165.510 um (43,400.7 um2), core 257.904 x
-161.190 um. `signoff run signoff/prach.toml --release` on the same checkout
-also gave SIGNOFF PASS, and the block is released as 1.0 (tag `v1.0`,
-release notes in doc/release-1.0.rst). runs/r08_closure.rst gives the
-causes of run 7's misses and their fixes.
+The block has two releases. Release 1.0 (tag `v1.0`) is the frozen RTL
+taken to a routed GDS: run 8, `make signoff` from a clean checkout at
+commit 536ae06, gave **SIGNOFF PASS** at the level `prach` with every
+project check passing, and `signoff run signoff/prach.toml --release` on
+the same checkout gave SIGNOFF PASS too (release notes in
+doc/release-1.0.rst, causes and fixes in runs/r08_closure.rst). Release 1.1
+adds an absolute detection floor per format (LONG_FLOOR at 0x040,
+SHORT_FLOOR at 0x044), made as a functional ECO on the 1.0 routed database
+with the 1.0 pins, outline and supply layers kept (Terek-PRACH
+Specification, section 11; runs/r10_floor_eco.rst). RELEASE_11_STATE
+
+The picture is the flow's own drawing of run 8's routed database. The 1.0
+RTL is frozen and the outline fixed: die 262.224 x 165.510 um (43,400.7
+um2), core 257.904 x 161.190 um.
 
 ## Targets and results
 
-The table sets each target of the requirements against the figure of run 8
-(`make signoff` at commit 536ae06, sign-off command and project checks).
+The table sets each target of the requirements against the figure of run 8,
+release 1.0 (`make signoff` at commit 536ae06, sign-off command and project
+checks). The figures of release 1.1 follow in their own section.
 Macro timing, power and drop rest on typical-only macro views and are
 estimates.
 
