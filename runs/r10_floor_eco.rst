@@ -71,19 +71,79 @@ because the floor is folded into the root's limit (review case E5).
 The 1,999 nets whose pins changed were routed by ``eco_route_changed``
 (run 9) on eight threads, every other net held as special wiring.
 
-ROUTING_RESULTS
+The first round routed the 1,999 nets with a limit of 10 passes. Its
+markers fell from 3,725 to 384, and 179 held nets among their sources
+were released, five clock leaves of the detector and configuration gates
+among them::
+
+    [INFO FLW-0986] 116605 nets held as special wiring, 1999 nets to route
+    [INFO DRT-0199]   Number of violations = 3725.  (passes 0 to 9: 3725, 1600,
+        1403, 672, 517, 483, 425, 390, 386, 384)
+    [INFO FLW-0979] 384 markers left, 179 held nets among their sources
+
+The second round routes 2,178 nets without a pass limit. Its markers fell
+to 1 by the ninth pass and then moved between 1 and 28 without reaching
+0::
+
+    3953, 1323, 1131, 153, 32, 10, 6, 6, 1, 1, ... 1, 3, 1, ... 4, 4, 28, 9, 9, 8, 8, 4, 4
+
+===============================  ==========================  ==========================
+Item                             Round 1                     Round 2
+===============================  ==========================  ==========================
+nets routed                      1,999                       2,178
+nets held as special wiring      116,605                     116,426
+pin access                       10 min                      5 min
+passes                           10 (limit)                  over 60, no limit
+markers at the end               384                         4 at pass 61, still running
+wall time                        39 min                      over 55 min
+peak memory                      15.0 GB                     14.7 GB so far
+threads                          8                           8
+===============================  ==========================  ==========================
+
+The second round's late passes are the router's stubborn-tile passes,
+which sweep the whole die with the 116,426 held nets in it, and they took
+from seconds to over ten minutes each. After its ninth pass the round
+gained nothing. The round was still running when this record was written,
+and the ECO database is not routed. What follows from it: a round with
+few markers left should stop after a few passes and release the held
+nets among their sources, as the first round does, since each further
+round costs only its pin access (5 to 10 minutes) while a long stubborn
+pass costs more.
+
+An earlier attempt, with the release step of the first version of the
+routing step, stopped in its second round with DRT-0218 (guide not
+connected to design) on the released nets. The router kept its pin access
+from the first detailed route of the session, and each round now runs in a
+session of its own (run 9).
 
 4. Timing repair, fill and GDS
 ==============================
 
-REPAIR_RESULTS
+Not run. The repair stage (``eco/eco_repair.tcl``) extracts the routed
+database in a session of its own, swaps cells of failing setup paths to
+their SLVT twins, then may resize and buffer only the patch's own cells,
+with every 1.0 cell held, and puts a delay cell in front of each endpoint
+that still misses hold. The final stage then fills, reports and streams
+the GDS as in 1.0. Neither has run on the ECO database.
 
 5. Sign-off
 ===========
 
-SIGNOFF_RESULTS
+Not run on the ECO database. On the patched copy, ``signoff run
+signoff/prach_eco.toml --only design,bench`` passes (14 and 16 items), and
+coverage and mutants pass on the patched RTL (29 of 30 and 20 of 20 with the
+probe runs). The release 1.0 configuration was signed off again on its
+rebuilt database at commit d930bc9: SIGNOFF PASS, 29 passed, record 22 of
+22, and every project check passed.
 
 6. Not checked
 ==============
 
-NOT_CHECKED
+Timing of the patched database, the setup cost by path group, hold, power,
+drop and the idle ratio were not measured, and the equivalence, frozen and
+goals checks of the 1.1 configuration were not run. The floor logic lies in
+the configuration unit and beside the two detectors' limit registers, away
+from the tail's twiddle multipliers, but no timing report shows that yet.
+The 20 registers that only the 1.1 synthesis names are not created; that
+the equivalence check pairs them as merged registers is expected and not
+shown. The frozen exceptions are written from the patch's lists alone.

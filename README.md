@@ -21,8 +21,10 @@ the same checkout gave SIGNOFF PASS too (release notes in
 doc/release-1.0.rst, causes and fixes in runs/r08_closure.rst). Release 1.1
 adds an absolute detection floor per format (LONG_FLOOR at 0x040,
 SHORT_FLOOR at 0x044), made as a functional ECO on the 1.0 routed database
-with the 1.0 pins, outline and supply layers kept (Terek-PRACH
-Specification, section 11; runs/r10_floor_eco.rst). RELEASE_11_STATE
+that is to keep the 1.0 pins, outline and supply layers (Terek-PRACH
+Specification, section 11; runs/r10_floor_eco.rst). Release 1.1 is
+not signed off yet: its patch is found and applied, and the routing of
+the nets it changed is still open (section Release 1.1).
 
 The picture is the flow's own drawing of run 8's routed database. The 1.0
 RTL is frozen and the outline fixed: die 262.224 x 165.510 um (43,400.7
@@ -63,6 +65,24 @@ The cell count lies well above the requirement's 50,000; the specification
 gives the count by unit and the reason (six complex multipliers and the
 pipeline registers).
 
+The 1.0 configuration was signed off again at commit d930bc9, after the
+hand-off gained its shift-mode Liberty views: `make signoff-base` from a
+clean checkout gave SIGNOFF PASS (29 passed, record 22 of 22 within 2% of
+runs/signoff.csv) with every project check passing.
+
+## Release 1.1
+
+Release 1.1 is not signed off. What stands, with the run that gave it:
+
+| Item | State |
+|---|---|
+| Function | floor per format in the specification, interface description, model, cases and bench (floor cases in the basic, registers and resets runs) |
+| Patched copy, design and bench | `signoff run signoff/prach_eco.toml --only design,bench` passes (14 and 16 items); mutants on the patched RTL 29 of 30 and 20 of 20 with the probe runs |
+| Patch | 111 of 29,162 endpoints differ, proved by ABC; 1,335 cells added, 488 removed, 1,999 nets to route (run 10) |
+| Insertion trial (review case E4) | 57 buffers routed to 0 markers, sign-off routing check passes, 0 untouched wires changed (run 9) |
+| ECO routing | first round 1,999 nets, 3,725 to 384 markers in 10 passes; second round 2,178 nets, down to 1 marker by pass 9 and 4 at pass 61, not finished (run 10) |
+| Sign-off of 1.1 | not run: timing repair, fill, GDS, hand-off and `signoff run signoff/prach_eco.toml` wait for the routed database |
+
 ## Use
 
 The test command, which CI runs, is
@@ -71,14 +91,19 @@ The test command, which CI runs, is
 
 It builds the run-time platform, runs the model's tests and the unit benches,
 runs `signoff run signoff/prach.toml --only lock,design,bench,coverage,mutants`,
+applies the 1.1 patches to a copy and runs its model, cases and
+`signoff run signoff/prach_eco.toml --only design,bench` (`make ci-eco`),
 takes the flow through placement, runs `signoff run --early` on the placed
 database and holds the placement to the floorplan and scan targets. CI
 leaves out the flow's metric reports (`SKIP_REPORT_METRICS=1`), which
-change no database, and took 21 minutes in a clean clone in run 8. Other
+change no database. In a clean clone with an empty home folder it took
+23 min 31 s at commit c50e061, with the ECO's router running beside it. Other
 targets: `make platform`, `make synth`, `make floorplan`, `make place`,
 `make cts`, `make grt`, `make route`, `make eco`, `make finish`,
 `make handoff`, `make report-risks`, `make check-floorplan`,
-`make check-shape`, `make picture`.
+`make check-shape`, `make picture`, and for release 1.1 `make eco-tree`,
+`make eco-synth`, `make eco-patch`, `make eco-apply`, `make eco-route`,
+`make eco-repair`, `make eco-finish`, `make eco-checks`, `make eco-trial`.
 
 Required tools, all installed on the build machine: OpenROAD-flow-scripts
 (`$FLOW_HOME`) with OpenROAD and Yosys, Verilator, Icarus Verilog, KLayout,
@@ -103,13 +128,19 @@ Python 3 with NumPy, and the project's sign-off command `signoff`. Only
 
 ## Sign-off
 
-`make signoff` rebuilds the flow to GDS (stages whose inputs are unchanged
+`make signoff` runs `make signoff-base` for release 1.0 and then
+`make signoff-eco` for release 1.1. `make signoff-base` rebuilds the flow to GDS (stages whose inputs are unchanged
 in content are kept), writes the hand-off views (`make handoff`: GDS,
 abstract LEF, Liberty at three corners, netlist, scan definition, SPEF,
 standalone SDC by mode, set-up script and a manifest, held to each other
 by `make handoff-check`), reports the known risks' paths
 (`make report-risks`), runs `signoff run signoff/prach.toml` and the
-project's own checks beside it. Only `signoff`'s verdict `SIGNOFF PASS`
+project's own checks beside it. `make signoff-eco` runs the ECO stages on
+the 1.0 database, compares the committed frozen-layout exceptions with the
+ECO's change lists (`make eco-frozen`), writes the 1.1 hand-off views into
+`build/handoff_eco` and runs `signoff run signoff/prach_eco.toml` beside
+the same project checks on the ECO database, with the patched RTL and
+bench (`make eco-checks`). Only `signoff`'s verdict `SIGNOFF PASS`
 counts as sign-off. The own checks, each with a `test-` target that plants a
 fault and must see the check fail:
 
@@ -130,13 +161,19 @@ whole layout flat.
 
 ## Open items
 
-Nothing is open in `signoff/pending`. What is left as a limitation:
+Nothing is open in `signoff/pending` for release 1.0. Release 1.1 is not
+signed off (section above): its routed database is not finished, so its
+sign-off run, hand-off views and release are still to come. What is left
+as a limitation:
 
 - The macro Liberty views are typical only, derated by 10% at each corner,
   so every figure through a macro is an estimate.
-- The hand-off Liberty views cover the functional mode only.
-- The ECO's hold-buffer insertion was needed by no endpoint in run 8. A
-  trial on a copy of the routed database inserted and legalized 57 buffers
-  and cut 96 nets, but was stopped in its router's first pass for memory,
-  so a clean incremental route after insertion is not yet shown
-  (runs/r08_closure.rst).
+- The ECO's routing of 1,999 nets holds every other net fixed and releases
+  the held nets that block a new pin. Each round is a scratch session of
+  its own with a 10-minute pin-access step, and its stubborn passes sweep
+  the whole die, so a round takes 20 to 40 minutes at this patch size
+  (run 10).
+- The flow's own final report gives a vectorless static drop of 4.00% on
+  VDD. It is an artefact of that analysis, not a weak spot of the grid: the
+  sign-off's analysis puts 1.3 mV on the same node (doc/integration.rst,
+  section 7.2).
