@@ -55,11 +55,14 @@ proc eco_route_changed {names work} {
 
   # Scratch sessions. A held wire over a new cell's pins can leave a pin
   # without access, and the router then repeats its passes to the last
-  # one on a short it cannot move. The first round therefore stops after
-  # 10 passes, and a held net in a marker left then loses its wire and
-  # is routed in the next round. The router keeps its pin access from
-  # one run to the next in a session, so each round is a session of its
-  # own.
+  # one on a short it cannot move. A round therefore stops after 12
+  # passes, and a held net in a marker left then loses its wire and is
+  # routed in the next round. In run 10 the second round of 2,178 nets
+  # was down to 1 marker by its ninth pass and gained nothing in the
+  # next 50, whose whole-die passes took up to ten minutes each. Only a
+  # round that finds no held net to release runs without the limit. The
+  # router keeps its pin access from one run to the next in a session,
+  # so each round is a session of its own.
   set lefs [list $::env(TECH_LEF) $::env(SC_LEF)]
   if {[info exists ::env(ADDITIONAL_LEFS)]} {
     lappend lefs {*}$::env(ADDITIONAL_LEFS)
@@ -76,6 +79,7 @@ proc eco_route_changed {names work} {
   write_guides $work/all.guide
 
   set released {}
+  set limited 1
   for {set round 1} {1} {incr round} {
     set stream [open $work/changed.nets w]
     puts $stream [join [dict keys $routed] "\n"]
@@ -89,8 +93,8 @@ proc eco_route_changed {names work} {
     if {[file executable /usr/bin/time]} {
       set command [list /usr/bin/time -v -o $work/route$round.time {*}$command]
     }
-    if {$round == 1} {
-      set ::env(ECO_ROUTE_END_ITER) 10
+    if {$limited} {
+      set ::env(ECO_ROUTE_END_ITER) 12
     } else {
       unset -nocomplain ::env(ECO_ROUTE_END_ITER)
     }
@@ -106,8 +110,11 @@ proc eco_route_changed {names work} {
     set blocking [split [string trim [read $stream]] "\n"]
     close $stream
     if {$markers == 0} break
-    if {$round == 3 || ($round > 1 && ![llength $blocking])} {
+    if {$round == 5 || !$limited} {
       utl::error FLW 996 "$markers router markers left after round $round, see $work/route_drc.rpt"
+    }
+    if {![llength $blocking]} {
+      set limited 0
     }
     foreach name $blocking {
       set net [$block findNet $name]

@@ -104,11 +104,12 @@ The second round's late passes are the router's stubborn-tile passes,
 which sweep the whole die with the 116,426 held nets in it, and they took
 from seconds to over ten minutes each. After its ninth pass the round
 gained nothing. The round was still running when this record was written,
-and the ECO database is not routed. What follows from it: a round with
-few markers left should stop after a few passes and release the held
-nets among their sources, as the first round does, since each further
-round costs only its pin access (5 to 10 minutes) while a long stubborn
-pass costs more.
+and the ECO database is not routed. The routing step was changed after it:
+every round now stops after 12 passes and releases the held nets among
+the sources of the markers left, up to five rounds, and only a round that
+finds no held net to release runs without the limit, since a further
+round costs its pin access (5 to 10 minutes) where a late stubborn pass
+cost up to ten. The changed step has not run yet.
 
 An earlier attempt, with the release step of the first version of the
 routing step, stopped in its second round with DRT-0218 (guide not
