@@ -23,7 +23,7 @@ Run  Stage reached                   WNS (ps)  TNS (ps)   Hold    Overflow  DRC 
 7    routed, GDS, ECO, sign-off      +0.04     0.0        -7.6    0         33,813 15,483      first whole sign-off run; misses listed
 8    routed, GDS, ECO, sign-off      +9.99     0.0        +7.43   0         0      15,513      SIGNOFF PASS; misses of run 7 fixed
 9    ECO insertion trial, routed     +9.99     0.0        +12.00  --        0      --          cut nets routed clean, not a release
-10   release 1.1 ECO, routing        --        --         --      --        --     --          patch applied; second routing round open
+10   release 1.1 ECO, routing        --        --         --      --        1      --          patch applied; routing not closed
 ===  ==============================  ========  =========  ======  ========  =====  ==========  ==========================================
 
 The area of run 1 is before scan, that of run 2 after the scan swap, and

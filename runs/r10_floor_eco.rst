@@ -81,11 +81,15 @@ among them::
         1403, 672, 517, 483, 425, 390, 386, 384)
     [INFO FLW-0979] 384 markers left, 179 held nets among their sources
 
-The second round routes 2,178 nets without a pass limit. Its markers fell
-to 1 by the ninth pass and then moved between 1 and 28 without reaching
-0::
+The second round routed 2,178 nets without a pass limit. Its markers fell
+to 1 by the ninth pass, then moved between 1 and 28, and the round ended
+after all 64 passes with one M2 short against the held net _092139_::
 
-    3953, 1323, 1131, 153, 32, 10, 6, 6, 1, 1, ... 1, 3, 1, ... 4, 4, 28, 9, 9, 8, 8, 4, 4
+    3953, 1323, 1131, 153, 32, 10, 6, 6, 1, 1, ... 1, 3, 1, ... 4, 4, 28, 9, 9, 8, 8, 4, 4, ... 1
+    [INFO FLW-0994] Round 2 left 1 markers, released 1 nets: _092139_
+
+The third round, 2,179 nets from the start again, began at 4,088 markers
+and was stopped at its first pass, so the ECO database is not routed.
 
 ===============================  ==========================  ==========================
 Item                             Round 1                     Round 2
@@ -93,18 +97,19 @@ Item                             Round 1                     Round 2
 nets routed                      1,999                       2,178
 nets held as special wiring      116,605                     116,426
 pin access                       10 min                      5 min
-passes                           10 (limit)                  over 60, no limit
-markers at the end               384                         4 at pass 61, still running
-wall time                        39 min                      over 55 min
-peak memory                      15.0 GB                     14.7 GB so far
+passes                           10 (limit)                  64, no limit
+markers at the end               384                         1
+wall time                        39 min                      77 min
+peak memory                      15.0 GB                     15.9 GB
 threads                          8                           8
 ===============================  ==========================  ==========================
 
 The second round's late passes are the router's stubborn-tile passes,
 which sweep the whole die with the 116,426 held nets in it, and they took
 from seconds to over ten minutes each. After its ninth pass the round
-gained nothing. The round was still running when this record was written,
-and the ECO database is not routed. The routing step was changed after it:
+gained nothing, and each round routes all its nets from the start again,
+so the third round repeats the whole work for one released net. The
+routing step was changed after it:
 every round now stops after 12 passes and releases the held nets among
 the sources of the markers left, up to five rounds, and only a round that
 finds no held net to release runs without the limit, since a further

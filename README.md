@@ -80,7 +80,7 @@ Release 1.1 is not signed off. What stands, with the run that gave it:
 | Patched copy, design and bench | `signoff run signoff/prach_eco.toml --only design,bench` passes (14 and 16 items); mutants on the patched RTL 29 of 30 and 20 of 20 with the probe runs |
 | Patch | 111 of 29,162 endpoints differ, proved by ABC; 1,335 cells added, 488 removed, 1,999 nets to route (run 10) |
 | Insertion trial (review case E4) | 57 buffers routed to 0 markers, sign-off routing check passes, 0 untouched wires changed (run 9) |
-| ECO routing | first round 1,999 nets, 3,725 to 384 markers in 10 passes; second round 2,178 nets, down to 1 marker by pass 9 and 4 at pass 61, not finished (run 10) |
+| ECO routing | first round 1,999 nets, 3,725 to 384 markers in 10 passes (39 min); second round 2,178 nets, 1 marker left after 64 passes (77 min); third round stopped at its first pass; the step now limits every round to 12 passes, not yet run (run 10) |
 | Sign-off of 1.1 | not run: timing repair, fill, GDS, hand-off and `signoff run signoff/prach_eco.toml` wait for the routed database |
 
 ## Use
@@ -170,9 +170,9 @@ as a limitation:
   so every figure through a macro is an estimate.
 - The ECO's routing of 1,999 nets holds every other net fixed and releases
   the held nets that block a new pin. Each round is a scratch session of
-  its own with a 10-minute pin-access step, and its stubborn passes sweep
-  the whole die, so a round takes 20 to 40 minutes at this patch size
-  (run 10).
+  its own, with a pin-access step of 5 to 10 minutes, that routes all its
+  nets from the start, and its stubborn passes sweep the whole die at up
+  to ten minutes each (run 10). Each round now stops after 12 passes.
 - The flow's own final report gives a vectorless static drop of 4.00% on
   VDD. It is an artefact of that analysis, not a weak spot of the grid: the
   sign-off's analysis puts 1.3 mV on the same node (doc/integration.rst,
