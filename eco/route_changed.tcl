@@ -17,6 +17,72 @@
 
 set ::eco_route_scratch [file join [file dirname [file normalize [info script]]] route_scratch.tcl]
 
+proc eco_read_names {file} {
+  set stream [open $file]
+  set names [lsearch -all -inline -not -exact [split [string trim [read $stream]] "\n"] ""]
+  close $stream
+  return $names
+}
+
+# Copy the wires that a scratch session returned into the database
+proc eco_copy_wires {file nets} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set encoder [odb::dbWireEncoder]
+  set copied 0
+  set stream [open $file]
+  while {[gets $stream line] >= 0} {
+    lassign $line name ops
+    if {![dict exists $nets $name]} {
+      utl::error FLW 997 "The scratch session returned a wire for $name, which it was not given"
+    }
+    set net [dict get $nets $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    $encoder begin [odb::dbWire_create $net]
+    foreach op $ops {
+      switch [lindex $op 0] {
+        path {
+          lassign $op - layer type rule
+          set layer [$tech findLayer $layer]
+          if {$rule eq ""} {
+            $encoder newPath $layer $type
+          } else {
+            set ndr [$block findNonDefaultRule $rule]
+            if {$ndr eq "NULL"} {
+              set ndr [$tech findNonDefaultRule $rule]
+            }
+            $encoder newPath $layer $type [$ndr getLayerRule $layer]
+          }
+        }
+        point {
+          $encoder addPoint {*}[lrange $op 1 end]
+        }
+        techvia {
+          $encoder addTechVia [$tech findVia [lindex $op 1]]
+        }
+        via {
+          set via [$block findVia [lindex $op 1]]
+          if {$via eq "NULL"} {
+            utl::error FLW 998 "Via [lindex $op 1] of net $name is not in the database"
+          }
+          $encoder addVia $via
+        }
+        rect {
+          $encoder addRect {*}[lrange $op 1 end]
+        }
+      }
+    }
+    $encoder end
+    incr copied
+  }
+  close $stream
+  if {$copied != [dict size $nets]} {
+    utl::error FLW 999 "[dict size $nets] nets given, [expr {[dict size $nets] - $copied}] came back unrouted"
+  }
+}
+
 proc eco_route_changed {names work} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
@@ -55,14 +121,16 @@ proc eco_route_changed {names work} {
 
   # Scratch sessions. A held wire over a new cell's pins can leave a pin
   # without access, and the router then repeats its passes to the last
-  # one on a short it cannot move. A round therefore stops after 12
-  # passes, and a held net in a marker left then loses its wire and is
-  # routed in the next round. In run 10 the second round of 2,178 nets
-  # was down to 1 marker by its ninth pass and gained nothing in the
-  # next 50, whose whole-die passes took up to ten minutes each. Only a
-  # round that finds no held net to release runs without the limit. The
-  # router keeps its pin access from one run to the next in a session,
-  # so each round is a session of its own.
+  # one on a short it cannot move. In run 10 the second round of 2,178
+  # nets was down to 1 marker by its ninth pass and gained nothing in
+  # the next 50, whose whole-die passes took up to ten minutes each, and
+  # a third round that routed all its nets from the start was back at
+  # 4,088 markers. A round therefore stops after 12 passes and its wires
+  # are copied back in any case. The next round routes only the nets in
+  # a marker left, the held nets among the markers' sources losing their
+  # wires too; every other net keeps the wire of the earlier round and
+  # is held. The router keeps its pin access from one run to the next
+  # in a session, so each round is a session of its own.
   set lefs [list $::env(TECH_LEF) $::env(SC_LEF)]
   if {[info exists ::env(ADDITIONAL_LEFS)]} {
     lappend lefs {*}$::env(ADDITIONAL_LEFS)
@@ -72,6 +140,7 @@ proc eco_route_changed {names work} {
   set ::env(ECO_ROUTE_LAYERS) [list \
     [[$tech findRoutingLayer [$block getMinRoutingLayer]] getName] \
     [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]]
+  set ::env(ECO_ROUTE_END_ITER) 12
   set openroad openroad
   if {[info exists ::env(OPENROAD_EXE)]} {
     set openroad $::env(OPENROAD_EXE)
@@ -79,13 +148,13 @@ proc eco_route_changed {names work} {
   write_guides $work/all.guide
 
   set released {}
-  set limited 1
+  set round_nets $routed
   for {set round 1} {1} {incr round} {
     set stream [open $work/changed.nets w]
-    puts $stream [join [dict keys $routed] "\n"]
+    puts $stream [join [dict keys $round_nets] "\n"]
     close $stream
     write_def $work/design.def
-    foreach file {markers blocking.nets changed.route route_drc.rpt} {
+    foreach file {markers blocking.nets marker.nets changed.route route_drc.rpt} {
       file delete $work/$file
     }
 
@@ -93,89 +162,49 @@ proc eco_route_changed {names work} {
     if {[file executable /usr/bin/time]} {
       set command [list /usr/bin/time -v -o $work/route$round.time {*}$command]
     }
-    if {$limited} {
-      set ::env(ECO_ROUTE_END_ITER) 12
-    } else {
-      unset -nocomplain ::env(ECO_ROUTE_END_ITER)
-    }
-    utl::info FLW 994 "Round $round: [dict size $routed] nets in a scratch session, log $work/route$round.log"
+    utl::info FLW 994 "Round $round: [dict size $round_nets] nets in a scratch session, log $work/route$round.log"
     if {[catch {exec {*}$command >& $work/route$round.log}]} {
       utl::error FLW 995 "The scratch session failed, see $work/route$round.log"
     }
+    eco_copy_wires $work/changed.route $round_nets
+    file copy -force $work/route_drc.rpt $work/route$round.drc
 
     set stream [open $work/markers]
     set markers [string trim [read $stream]]
     close $stream
-    set stream [open $work/blocking.nets]
-    set blocking [split [string trim [read $stream]] "\n"]
-    close $stream
     if {$markers == 0} break
-    if {$round == 5 || !$limited} {
+    if {$round == 6} {
       utl::error FLW 996 "$markers router markers left after round $round, see $work/route_drc.rpt"
     }
-    if {![llength $blocking]} {
-      set limited 0
-    }
-    foreach name $blocking {
+    set blocking [eco_read_names $work/blocking.nets]
+    set again [eco_read_names $work/marker.nets]
+    set round_nets [dict create]
+    foreach name [concat $again $blocking] {
       set net [$block findNet $name]
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
-      dict set routed $name $net
-      lappend released $name
+      dict set round_nets $name $net
     }
-    utl::info FLW 994 "Round $round left $markers markers, released [llength $blocking] nets: $blocking"
+    foreach name $blocking {
+      if {![dict exists $routed $name]} {
+        dict set routed $name [$block findNet $name]
+        lappend released $name
+      }
+    }
+    if {![dict size $round_nets]} {
+      utl::error FLW 996 "$markers router markers left after round $round with no net among their sources, see $work/route_drc.rpt"
+    }
+    utl::info FLW 994 "Round $round left $markers markers: [llength $again] routed nets again, [llength $blocking] held nets released: $blocking"
   }
   unset -nocomplain ::env(ECO_ROUTE_END_ITER)
 
-  # Copy the new wires back
-  set encoder [odb::dbWireEncoder]
   set copied 0
-  set stream [open $work/changed.route]
-  while {[gets $stream line] >= 0} {
-    lassign $line name ops
-    if {![dict exists $routed $name]} {
-      utl::error FLW 997 "The scratch session returned a wire for $name, which it was not given"
+  dict for {name net} $routed {
+    if {[$net getWire] ne "NULL"} {
+      incr copied
     }
-    $encoder begin [odb::dbWire_create [dict get $routed $name]]
-    foreach op $ops {
-      switch [lindex $op 0] {
-        path {
-          lassign $op - layer type rule
-          set layer [$tech findLayer $layer]
-          if {$rule eq ""} {
-            $encoder newPath $layer $type
-          } else {
-            set ndr [$block findNonDefaultRule $rule]
-            if {$ndr eq "NULL"} {
-              set ndr [$tech findNonDefaultRule $rule]
-            }
-            $encoder newPath $layer $type [$ndr getLayerRule $layer]
-          }
-        }
-        point {
-          $encoder addPoint {*}[lrange $op 1 end]
-        }
-        techvia {
-          $encoder addTechVia [$tech findVia [lindex $op 1]]
-        }
-        via {
-          set via [$block findVia [lindex $op 1]]
-          if {$via eq "NULL"} {
-            utl::error FLW 998 "Via [lindex $op 1] of net $name is not in the database"
-          }
-          $encoder addVia $via
-        }
-        rect {
-          $encoder addRect {*}[lrange $op 1 end]
-        }
-      }
-    }
-    $encoder end
-    incr copied
   }
-  close $stream
-
   if {$copied != [dict size $routed]} {
     utl::error FLW 999 "[dict size $routed] nets given, [expr {[dict size $routed] - $copied}] came back unrouted"
   }

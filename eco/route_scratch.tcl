@@ -225,9 +225,10 @@ if {[info exists ::env(ECO_ROUTE_END_ITER)]} {
 }
 detailed_route -output_drc $work/route_drc.rpt -verbose 1 {*}$limit
 
-# Markers, and the held nets among their sources
+# Markers, the routed nets among their sources, and the held ones
 set markers 0
 set blocking {}
+set again {}
 set stream [open $work/route_drc.rpt]
 foreach line [split [read $stream] "\n"] {
   if {[string match "violation type:*" $line]} {
@@ -236,7 +237,10 @@ foreach line [split [read $stream] "\n"] {
     foreach item [split [string trim $items] " "] {
       if {![string match net:* $item]} continue
       set net [$block findNet [string range $item 4 end]]
-      if {$net ne "NULL" && [$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      if {[dict exists $routable [$net getName]]} {
+        lappend again [$net getName]
+      } elseif {[$net isSpecial]} {
         lappend blocking [$net getName]
       }
     }
@@ -244,12 +248,16 @@ foreach line [split [read $stream] "\n"] {
 }
 close $stream
 set blocking [lsort -unique $blocking]
-utl::info FLW 979 "$markers markers left, [llength $blocking] held nets among their sources"
+set again [lsort -unique $again]
+utl::info FLW 979 "$markers markers left, [llength $again] routed and [llength $blocking] held nets among their sources"
 set stream [open $work/markers w]
 puts $stream $markers
 close $stream
 set stream [open $work/blocking.nets w]
 puts $stream [join $blocking "\n"]
+close $stream
+set stream [open $work/marker.nets w]
+puts $stream [join $again "\n"]
 close $stream
 
 # --------------------------------------------------------------
