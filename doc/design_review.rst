@@ -236,9 +236,13 @@ The findings are listed below.
        only during an access, it would keep a stale value and a window
        below FLOOR would be reported.
      - serious
-     - The floor is folded into the root's limit, so no detector register
-       is added and the 64 new flip-flops are the floor registers of the
-       configuration unit. Each new flip-flop takes the nearest leaf of
-       its own gate's tree and joins a chain of that branch.
+     - The floor is folded into the root's limit in the two cycles after
+       the root starts, so no flag follows the window test. The fold's
+       flip-flops (seven in the long detector, six in the short one) are
+       clocked by the detector gate, which is open while a root starts and
+       runs, and the 64 floor registers by the
+       configuration gate, which they are written through. Each new
+       flip-flop takes the nearest leaf of its own gate's tree and joins a
+       chain of that branch.
      - floor cases in the basic, registers and resets runs with the format
        running; scan shift through every chain of the ECO database

@@ -1091,19 +1091,32 @@ release 1.0 and answered ERROR.
 -------------
 
 The two tests are folded into one. When FLOOR is greater than T, the test
-P >= FLOOR is the test P > FLOOR - 1, and P > T then holds as well, so the
-root's limit becomes
+P >= FLOOR implies P > T, so the root's limit and its test become
 
-    T' = FLOOR - 1   when FLOOR > T
-    T' = T           otherwise
+    limit = FLOOR, test P >= limit   when FLOOR > T
+    limit = T,     test P >  limit   otherwise
 
-and each window maximum is compared with T' by the comparator that compares
-it with T in release 1.0, in the same stage. The choice is made when a root
-starts, as the root's limit is loaded from the finished profile's T, and the
-floor is static while its format runs. A limit above 32 bits
-(``limit_over``) still suppresses every window. No detector register is
-added, no stage is added, and the short-occasion latency is that of release
-1.0.
+and each window maximum is compared with the limit by the comparator that
+compares it with T in release 1.0, in the same stage, with an equality term
+for the floor's case. The limit is loaded from the finished profile's T when
+a root starts, as in release 1.0. The floor is folded in during the two
+cycles after the start, off the start path: in the first, FLOOR is compared
+with T in halves of 16 bits; in the second, the limit takes FLOOR when FLOOR
+is greater. The first window test reads the limit four cycles after the
+start in the short format and seven in the long format, and an assertion in
+each detector stops the bench if a window test reads the limit while the
+floor is being folded in. The floor is static while its format runs. A limit
+above 32 bits (``limit_over``) still suppresses every window. No stage is
+added and the short-occasion latency is that of release 1.0. Each detector
+gains the fold's registers: two sequencing flip-flops, the three compare
+flags, the floor flag of the root, and in the long format the low half's
+equality flag, seven flip-flops in the long detector and six in the short
+one, on the detector gate, which is open while a root starts and runs.
+
+A first layout of release 1.1 (run 11) chose between T and FLOOR - 1 in the
+start cycle itself. The 32-bit compare and the decrement then followed the
+limit's selection by the head buffer, and the path missed the 941 ps period
+by 840 ps at the slow corner.
 
 The 64 floor flip-flops belong to the configuration registers. They are
 clocked by the configuration gate, which passes a clock only for an access,

@@ -106,15 +106,41 @@ diff -ruN a/rtl/peak_detector.sv b/rtl/peak_detector.sv
  
    // Root descriptors in grant order
    input  logic        descriptor_valid,
-@@ -213,13 +214,19 @@
+@@ -213,16 +214,54 @@
        endcase
    end
  
-+  // Floor folded into the limit: P >= FLOOR is P > FLOOR - 1, and
-+  // when FLOOR > T that test implies P > T.
-+  logic floor_binds;
++  // Floor folded into the limit in the two cycles after the start, off
++  // the start path: when FLOOR > T the limit becomes FLOOR and the
++  // window test becomes P >= FLOOR, which implies P > T. FLOOR is
++  // compared with T in halves in the first cycle and loaded in the
++  // second; the first window test reads the limit four cycles after
++  // the start.
++  logic        fold_1;
++  logic        fold_2;
++  logic        fold_high_greater;
++  logic        fold_high_equal;
++  logic        fold_low_greater;
++  logic        floor_binds;
++  logic        root_floor;
 +
-+  assign floor_binds = detection_floor > limit[head_buffer];
++  assign floor_binds = fold_2 && (fold_high_greater || (fold_high_equal && fold_low_greater));
++
++  always_ff @(posedge clk) begin
++    if (rst) begin
++      fold_1 <= 1'b0;
++      fold_2 <= 1'b0;
++    end else begin
++      fold_1 <= start;
++      fold_2 <= fold_1;
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    fold_high_greater <= detection_floor[31:16] > root_limit[31:16];
++    fold_high_equal   <= detection_floor[31:16] == root_limit[31:16];
++    fold_low_greater  <= detection_floor[15:0] > root_limit[15:0];
++  end
 +
    always_ff @(posedge clk) begin
      if (start) begin
@@ -123,10 +149,69 @@ diff -ruN a/rtl/peak_detector.sv b/rtl/peak_detector.sv
        root_buffer     <= head_buffer;
        root_mean       <= mean[head_buffer];
 -      root_limit      <= limit[head_buffer];
-+      root_limit      <= floor_binds ? detection_floor - 32'd1 : limit[head_buffer];
        root_limit_over <= limit_over[head_buffer];
        root_base       <= 8'(11'(head_slot) * 11'(nwin));
      end
++    if (start) begin
++      root_limit <= limit[head_buffer];
++      root_floor <= 1'b0;
++    end else if (floor_binds) begin
++      root_limit <= detection_floor;
++      root_floor <= 1'b1;
++    end
+   end
+ 
+   always_ff @(posedge clk) begin
+@@ -343,6 +382,7 @@
+     logic                     high_greater_6;
+     logic                     high_equal_6;
+     logic                     low_greater_6;
++    logic                     low_equal_6;
+ 
+     always_ff @(posedge clk) begin
+       if (rst) begin
+@@ -363,6 +403,14 @@
+       high_greater_6 <= data_5[31:16] > root_limit[31:16];
+       high_equal_6   <= data_5[31:16] == root_limit[31:16];
+       low_greater_6  <= data_5[15:0] > root_limit[15:0];
++      low_equal_6    <= data_5[15:0] == root_limit[15:0];
++    end
++
++    // The limit is final three cycles after the start
++    always @(posedge clk) begin
++      if (!rst && (fold_1 || fold_2))
++        assert (flight_valid[DIVIDER_LATENCY-1:4] == '0)
++        else $error("peak_detector: a window test reads the limit while the floor is folded in");
+     end
+ 
+     // Stage M1: compares against the running maximum and the point
+@@ -411,7 +459,8 @@
+       m2_key                <= key;
+       m2_power              <= data_6;
+       m2_advance            <= advance;
+-      m2_detect             <= !root_limit_over && (high_greater_6 || (high_equal_6 && low_greater_6));
++      m2_detect             <= !root_limit_over && (high_greater_6 ||
++                               (high_equal_6 && (low_greater_6 || (root_floor && low_equal_6))));
+       m2_not_below_max      <= data_6 >= max_power;
+       m2_not_below_previous <= data_6 >= m2_power;
+       m2_forward            <= m2_valid && m2_update;
+@@ -763,7 +812,15 @@
+         test_entry <= memory_read_data[root_buffer][44:0];
+     end
+ 
+-    assign test_detect = test_3_valid && !root_limit_over && test_entry[31:0] > root_limit;
++    assign test_detect = test_3_valid && !root_limit_over &&
++                         (test_entry[31:0] > root_limit || (root_floor && test_entry[31:0] == root_limit));
++
++    // The limit is final three cycles after the start
++    always @(posedge clk) begin
++      if (!rst && (fold_1 || fold_2))
++        assert (!test_3_valid)
++        else $error("peak_detector: a window test reads the limit while the floor is folded in");
++    end
+     assign test_result = {test_3_window, test_entry[44:32], test_entry[31:0]};
+ 
+     // Result queue, passed by when empty
 diff -ruN a/rtl/prach_top.sv b/rtl/prach_top.sv
 --- a/rtl/prach_top.sv
 +++ b/rtl/prach_top.sv
