@@ -184,9 +184,25 @@ signoff-eco: eco-finish
 
 .PHONY: ci-eco
 
+# The detectors' fold assertion stops a bench run in a copy of the
+# patched RTL whose fold starts two cycles late, so that the short
+# format's first window test reads the limit while it is folded in.
+# The run is check-reset-x's latency case on that copy.
+FOLD_PLANT := $(BUILD)/checks_eco/tests/fold_late_rtl
+
+test-eco-fold-assert: eco-tree
+	rm -rf $(FOLD_PLANT)
+	mkdir -p $(FOLD_PLANT)
+	cp $(ECO_TREE)/rtl/*.sv $(FOLD_PLANT)/
+	sed -i -e 's/^\( *\)fold_1 <= start;/\1fold_1 <= late_1;\n\1late_1 <= late_0;\n\1late_0 <= start;/' \
+	  -e 's/^\( *\)logic        fold_1;/&\n\1logic        late_0;\n\1logic        late_1;/' $(FOLD_PLANT)/peak_detector.sv
+	grep -q 'late_0 <= start;' $(FOLD_PLANT)/peak_detector.sv
+	$(call expect_failure,$(MAKE) --no-print-directory check-reset-x RESET_X_RTL=$(FOLD_PLANT) \
+	  RESET_X_WORK=$(FOLD_PLANT)_run,$(FOLD_PLANT).log,RTL whose floor fold starts two cycles late,'reads the limit while the floor is folded in')
+
 # The patches apply, the model and cases of the copy pass, and its
 # design file and bench pass sign-off's design and bench checks
-ci-eco: eco-tree
+ci-eco: eco-tree test-eco-fold-assert
 	cd $(ECO_TREE) && python3 -m unittest model.test_model
 	rm -rf $(ECO_DIR)/cases
 	cd $(ECO_TREE) && python3 model/gen_cases.py --output $(abspath $(ECO_DIR))/cases
