@@ -1103,7 +1103,7 @@ a root starts, as in release 1.0. The floor is folded in during the two
 cycles after the start, off the start path: in the first, FLOOR is compared
 with T in halves of 16 bits; in the second, the limit takes FLOOR when FLOOR
 is greater. The first window test reads the limit four cycles after the
-start in the short format and seven in the long format, and an assertion in
+start in the short format and six in the long format, and an assertion in
 each detector stops the bench if a window test reads the limit while the
 floor is being folded in. The floor is static while its format runs. A limit
 above 32 bits (``limit_over``) still suppresses every window. No stage is

@@ -8,8 +8,9 @@
 usage: frozen_except.py CHANGES REPAIR OUTPUT
 
 CHANGES is the patch's list (added and removed cells) and REPAIR the
-timing repair's (resized and added cells). Every name is listed with
-its reason, so that the frozen check holds the rest of the 1.0 layout.
+timing repair's (swapped cells, and the buffers and delay cells that it
+added). Every name is listed with its reason, so that the frozen check
+holds the rest of the 1.0 layout. A line of another kind stops it.
 """
 
 import sys
@@ -18,30 +19,33 @@ REASONS = {
     "added": "added by the functional patch: floor registers and the changed cones",
     "removed": "left without a load by the patch and removed",
     "resized": "swapped to its SLVT twin, same footprint, for setup",
-    "hold": "delay cell added for hold",
+    "isolation": "buffer between a 1.0 net and the loads that the patch added to it",
     "buffer": "buffer added on a net of the patch for setup",
+    "hold": "delay cell added for hold",
 }
 
 
-def read(path):
+def read(path, kinds):
     entries = []
-    for line in open(path):
-        words = line.split(None, 1)
-        if len(words) != 2:
+    for number, line in enumerate(open(path), 1):
+        if not line.strip():
             continue
-        entries.append((words[0], words[1].strip()))
+        words = line.split()
+        if len(words) != 2 or words[0] not in kinds:
+            sys.exit(f"frozen_except: {path} line {number} is not a known change: {line.strip()}")
+        entries.append((words[0], words[1]))
     return entries
 
 
 def main():
     changes, repair, output = sys.argv[1:4]
     groups = {key: [] for key in REASONS}
-    for kind, name in read(changes):
+    for kind, name in read(changes, ("added", "removed")):
         groups[kind].append(name)
-    for kind, name in read(repair):
-        if kind == "patch_resized":
-            continue
-        groups["hold" if kind == "added" else kind].append(name)
+    # A resized cell of the patch is already listed as added
+    for kind, name in read(repair, ("resized", "isolation", "buffer", "hold", "patch_resized")):
+        if kind != "patch_resized":
+            groups[kind].append(name)
 
     lines = [
         "# Written by eco/frozen_except.py from the change lists of the ECO",

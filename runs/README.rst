@@ -9,7 +9,9 @@ the clock tree, so hold, overflow and DRC were not judged there; run 6
 gives hold at the fast corner, runs 7 and 8 the sign-off command's
 extracted timing at both corners and its DRC marker count. Area is standard-cell
 area. Run 9 gives the ECO session's slack on the 1.0 parasitics and, as
-DRC, the sign-off routing check's markers. It built no GDS.
+DRC, the sign-off routing check's markers. It built no GDS. Run 11 gives the
+second layout's slack after the isolation buffers and SLVT swaps, on its
+own extraction, and as DRC the router's markers; it built no GDS.
 
 ===  ==============================  ========  =========  ======  ========  =====  ==========  ==========================================
 Run  Stage reached                   WNS (ps)  TNS (ps)   Hold    Overflow  DRC    Area (um2)  Outcome
@@ -24,6 +26,7 @@ Run  Stage reached                   WNS (ps)  TNS (ps)   Hold    Overflow  DRC 
 8    routed, GDS, ECO, sign-off      +9.99     0.0        +7.43   0         0      15,513      SIGNOFF PASS; misses of run 7 fixed
 9    ECO insertion trial, routed     +9.99     0.0        +12.00  --        0      --          cut nets routed clean, not a release
 10   release 1.1 ECO, routing        --        --         --      --        1      --          patch applied; routing not closed
+11   release 1.1 ECO, routed twice   -114.86   -1,869.2   -9.26   --        0      --          fold moved off the start path; repair open
 ===  ==============================  ========  =========  ======  ========  =====  ==========  ==========================================
 
 The area of run 1 is before scan, that of run 2 after the scan swap, and

@@ -22,9 +22,10 @@ doc/release-1.0.rst, causes and fixes in runs/r08_closure.rst). Release 1.1
 adds an absolute detection floor per format (LONG_FLOOR at 0x040,
 SHORT_FLOOR at 0x044), made as a functional ECO on the 1.0 routed database
 that is to keep the 1.0 pins, outline and supply layers (Terek-PRACH
-Specification, section 11; runs/r10_floor_eco.rst). Release 1.1 is
-not signed off yet: its patch is found and applied, and the routing of
-the nets it changed is still open (section Release 1.1).
+Specification, section 11; runs/r10_floor_eco.rst and
+runs/r11_floor_eco_timing.rst). Release 1.1 is not signed off: its patch
+is routed to 0 router markers, and its timing repair is still open
+(section Release 1.1).
 
 The picture is the flow's own drawing of run 8's routed database. The 1.0
 RTL is frozen and the outline fixed: die 262.224 x 165.510 um (43,400.7
@@ -77,11 +78,12 @@ Release 1.1 is not signed off. What stands, with the run that gave it:
 | Item | State |
 |---|---|
 | Function | floor per format in the specification, interface description, model, cases and bench (floor cases in the basic, registers and resets runs) |
-| Patched copy, design and bench | `signoff run signoff/prach_eco.toml --only design,bench` passes (14 and 16 items); mutants on the patched RTL 29 of 30 and 20 of 20 with the probe runs |
-| Patch | 111 of 29,162 endpoints differ, proved by ABC; 1,335 cells added, 488 removed, 1,999 nets to route (run 10) |
+| Patched copy, design and bench | `signoff run signoff/prach_eco.toml --only design,bench` passes (14 and 16 items); on the refolded RTL coverage 3 of 3 and mutants 2 of 2 pass (all 86.7%, control 100.0%, one survivor in the new logic, see Open items); `make test-eco-fold-assert` shows the fold assertion stopping a late-fold copy (run 11) |
+| Patch | run 11, second layout: 397 of 29,162 endpoints differ, proved by ABC; 2,008 cells added (77 flip-flops), 1,237 removed, 3,208 nets to route. The first layout (run 10's RTL) missed setup by 840 ps on the start-cycle fold, so the fold now runs in the two cycles after the start (Specification, section 11.2) |
 | Insertion trial (review case E4) | 57 buffers routed to 0 markers, sign-off routing check passes, 0 untouched wires changed (run 9) |
-| ECO routing | first round 1,999 nets, 3,725 to 384 markers in 10 passes (39 min); second round 2,178 nets, 1 marker left after 64 passes (77 min); third round stopped at its first pass; the step now limits every round to 12 passes, not yet run (run 10) |
-| Sign-off of 1.1 | not run: timing repair, fill, GDS, hand-off and `signoff run signoff/prach_eco.toml` wait for the routed database |
+| ECO routing | 3,208 nets and 201 released nets routed to 0 markers in three rounds (55 min, 17.5 GB peak, 8 threads); later rounds route only the nets left in a marker (run 11) |
+| Timing repair | isolation buffers on the 1.0 nets that gained loads (31) and 396 SLVT swaps: every 1.0 endpoint meets setup and hold again, 32 patch endpoints miss by up to 114.9 ps at SS; the patch's own repair stops with RSZ-3006 (run 11) |
+| Sign-off of 1.1 | not run: hold repair, fill, GDS, hand-off and `signoff run signoff/prach_eco.toml` wait for the repaired database |
 
 ## Use
 
@@ -162,17 +164,18 @@ whole layout flat.
 ## Open items
 
 Nothing is open in `signoff/pending` for release 1.0. Release 1.1 is not
-signed off (section above): its routed database is not finished, so its
-sign-off run, hand-off views and release are still to come. What is left
+signed off (section above): its timing repair stops on the second layout,
+so its sign-off run, hand-off views and release are still to come. What is left
 as a limitation:
 
 - The macro Liberty views are typical only, derated by 10% at each corner,
   so every figure through a macro is an estimate.
-- The ECO's routing of 1,999 nets holds every other net fixed and releases
-  the held nets that block a new pin. Each round is a scratch session of
-  its own, with a pin-access step of 5 to 10 minutes, that routes all its
-  nets from the start, and its stubborn passes sweep the whole die at up
-  to ten minutes each (run 10). Each round now stops after 12 passes.
+- The ECO's routing holds every other net fixed and releases the held
+  nets that block a new pin; each round is a scratch session with a
+  pin-access step of 2 to 5 minutes (run 11).
+- One mutant survives in the 1.1 logic: the short detector's floor bit 3
+  stuck at 1 in the fold's low-half compare. Killing it needs a window
+  maximum within 7 below T with a floor between; no case plants one yet.
 - The flow's own final report gives a vectorless static drop of 4.00% on
   VDD. It is an artefact of that analysis, not a weak spot of the grid: the
   sign-off's analysis puts 1.3 mV on the same node (doc/integration.rst,
