@@ -41,8 +41,12 @@ proc read_lines {file} {
 
 set patch_cells [dict create]
 set patch_removed [dict create]
+# Names keep the backslashes of the database, so a line is split on
+# its space and never read as a Tcl list
 foreach line [read_lines $::env(RESULTS_DIR)/5_eco_changes.txt] {
-  lassign $line kind name
+  if {![regexp {^(\S+) (\S+)$} $line -> kind name]} {
+    utl::error FLW 930 "Unknown line in 5_eco_changes.txt: $line"
+  }
   switch $kind {
     added   { dict set patch_cells $name 1 }
     removed { dict set patch_removed $name 1 }
@@ -247,14 +251,21 @@ global_route -start_incremental
 # loads of the nets on a 1.0 path that has less than the margin of
 # setup slack at either corner. Each pass takes the worst path of each
 # endpoint, so a further pass finds the next net on the paths that the
-# buffers did not clear. The buffer goes next
-# to the net's driver. The 1.0 net then keeps its 1.0 route plus a
-# stub, and the buffer lands among 1.0 cells, on sites that the fillers
-# left free. Placed among the new loads, the buffers of the address
-# decode sat in the patch's densest cells, and the router could not
-# reach their pins past the held wires in four rounds.
-set isolation_cell   BUFx2_ASAP7_75t_L
-set isolation_margin 5.0
+# buffers did not clear.
+#
+# The buffer goes next to the net's driver. The 1.0 net then keeps its
+# 1.0 route plus a stub, and the buffer lands among 1.0 cells, on sites
+# that the fillers left free. Placed among the new loads, the buffers
+# of the address decode sat in the patch's densest cells, and the router
+# could not reach their pins past the held wires in four rounds.
+#
+# A buffer that takes more than 16 loads is a BUFx4. A BUFx2 with the 42
+# loads of an address decode net read 342 ps of slew once extracted,
+# over the 320 ps limit, where the placement estimates had it below.
+set isolation_cell       BUFx2_ASAP7_75t_L
+set isolation_cell_large BUFx4_ASAP7_75t_L
+set isolation_large      16
+set isolation_margin     5.0
 set isolated [dict create]
 
 proc isolation_targets {} {
@@ -311,7 +322,11 @@ proc isolate {name} {
   set box [[lindex $drivers 0] getBBox]
   set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
     [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-  set options [list -buffer_cell $::isolation_cell -load_pins $sta_loads -location $location \
+  set cell $::isolation_cell
+  if {[llength $loads] > $::isolation_large} {
+    set cell $::isolation_cell_large
+  }
+  set options [list -buffer_cell $cell -load_pins $sta_loads -location $location \
     -buffer_name eco_iso -net_name eco_iso_net]
   if {[llength $sta_loads] > 1} {
     lappend options -net [get_nets -of_objects [lindex $sta_loads 0]]
@@ -489,7 +504,9 @@ foreach net [$block getNets] {
     lappend held $net
   }
 }
-repair_design
+# Placement estimates read the wires into the patch's dense cells short,
+# so the repair keeps a margin below the limits
+repair_design -slew_margin 15 -cap_margin 15
 
 # Cells on paths that miss setup by more than a resize can recover are
 # held as well, since those paths need a change of the patch's logic.
@@ -734,7 +751,6 @@ foreach start_inst [$start_block getInsts] {
     utl::error FLW 952 "1.0 cell $name changed from $master to [[$inst getMaster] getName]"
   }
 }
-odb::dbDatabase_destroy $start_db
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 file copy -force $::env(RESULTS_DIR)/5_eco_start.sdc $::env(RESULTS_DIR)/5_route.sdc
@@ -760,3 +776,4 @@ foreach corner {slow fast} {
   read_spef -corner $corner $work/5_route.spef
 }
 report_slacks "Routed again and extracted"
+odb::dbDatabase_destroy $start_db

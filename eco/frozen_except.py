@@ -18,10 +18,10 @@ import sys
 REASONS = {
     "added": "added by the functional patch: floor registers and the changed cones",
     "removed": "left without a load by the patch and removed",
-    "resized": "swapped to its SLVT twin, same footprint, for setup",
-    "isolation": "buffer between a 1.0 net and the loads that the patch added to it",
-    "buffer": "buffer added on a net of the patch for setup",
-    "hold": "delay cell added for hold",
+    "resized": "swapped to their SLVT twins, same footprint, for setup or scan-enable slew",
+    "isolation": "added as buffers between a 1.0 net and the loads that the patch put on it",
+    "buffer": "added as buffers on nets of the patch for slew or setup",
+    "hold": "added as delay cells for hold",
 }
 
 

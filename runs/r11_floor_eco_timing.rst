@@ -210,6 +210,34 @@ The 32 endpoints left at -114.9 ps were not listed before the stop. The
 fix (hold new flip-flops' scan inputs out of the held set, or leave such
 nets to the delay-cell step) is not made.
 
+A later version of the stage (the committed eco/eco_repair.tcl) ran to
+its end on the copy of the first layout, on four threads, in 43.9 min, of
+which the reroute took 39.4 min (four rounds of 56, 10, 7 and 2 nets, 0
+markers, 8.7 GB peak). It reads the change lists without dropping the
+escapes of bus names, which had held the 64 floor registers with the 1.0
+cells and caused the RSZ-3006 stop above; it isolates only nets that break
+a limit or carry the most new loads on a 1.0 path within 5 ps of failing
+(19 buffers, BUFx4 above 16 new loads, next to the driver), swaps the
+scan-enable driver that the new flip-flops overloaded to SLVT, and adds 9
+HB1xp67 delay cells. Slack on its own extraction of the result (clk; hclk
+meets setup by 1,415 ps and more)::
+
+    step                 slow setup          slow hold   fast setup   fast hold   1.0 misses (setup/hold)
+    start                -839.9 / -65,691    -4.42       -39.6        -1.23       140 / 2
+    isolation            -752.8 / -35,916    -4.42       +6.4         -1.23       0 / 2
+    SLVT swaps           -515.9 / -20,914    -4.42       +88.5        -1.23       0 / 2
+    delay cells          -517.3 / -21,992    +10.29      +86.5        +2.52       0 / 0
+    rerouted, extracted  -523.2 / -24,013    +9.23       +82.9        +1.92       0 / 0
+
+Every 1.0 endpoint meets setup and hold at both corners and no pin breaks
+a slew, capacitance or fanout limit; the 64 endpoints left are the
+start-cycle fold's, which the second layout's RTL removes. This version
+has not run on the second layout. Its reroute is slow because every marker
+lies in the address-decode cluster, where the patch hangs 22 to 53 loads
+on each of about seven 1.0 nets; isolating them when the patch is applied,
+before its own routing, would take most of that work out of this stage
+(not written).
+
 6. Not run
 ==========
 
