@@ -238,7 +238,7 @@ The findings are listed below.
      - serious
      - The floor is folded into the root's limit in the two cycles after
        the root starts, so no flag follows the window test. The fold's
-       flip-flops (seven in the long detector, six in the short one) are
+       flip-flops (five in each detector) are
        clocked by the detector gate, which is open while a root starts and
        runs, and the 64 floor registers by the
        configuration gate, which they are written through. Each new

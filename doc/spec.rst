@@ -1091,32 +1091,37 @@ release 1.0 and answered ERROR.
 -------------
 
 The two tests are folded into one. When FLOOR is greater than T, the test
-P >= FLOOR implies P > T, so the root's limit and its test become
+P >= FLOOR implies P > T, and P >= FLOOR is P > FLOOR - 1, so the root's
+limit becomes
 
-    limit = FLOOR, test P >= limit   when FLOOR > T
-    limit = T,     test P >  limit   otherwise
+    limit = FLOOR - 1   when FLOOR > T
+    limit = T           otherwise
 
-and each window maximum is compared with the limit by the comparator that
-compares it with T in release 1.0, in the same stage, with an equality term
-for the floor's case. The limit is loaded from the finished profile's T when
+and each window maximum is compared with the limit by the release 1.0
+comparator, P > limit, in the same stage. The window tests and everything
+after them are those of release 1.0. FLOOR - 1 never wraps, because FLOOR
+is then at least 1. The limit is loaded from the finished profile's T when
 a root starts, as in release 1.0. The floor is folded in during the two
 cycles after the start, off the start path: in the first, FLOOR is compared
-with T in halves of 16 bits; in the second, the limit takes FLOOR when FLOOR
-is greater. The first window test reads the limit four cycles after the
-start in the short format and six in the long format, and an assertion in
-each detector stops the bench if a window test reads the limit while the
-floor is being folded in. The floor is static while its format runs. A limit
-above 32 bits (``limit_over``) still suppresses every window. No stage is
-added and the short-occasion latency is that of release 1.0. Each detector
-gains the fold's registers: two sequencing flip-flops, the three compare
-flags, the floor flag of the root, and in the long format the low half's
-equality flag, seven flip-flops in the long detector and six in the short
-one, on the detector gate, which is open while a root starts and runs.
+with T in halves of 16 bits; in the second, the limit takes FLOOR - 1 when
+FLOOR is greater. The first window test reads the limit four cycles after
+the start in the short format and six in the long format, and an assertion
+in each detector stops the bench if a window test reads the limit while the
+floor is being folded in. The floor is static while its format runs, so the
+decrement is settled long before it is loaded. A limit above 32 bits
+(``limit_over``) still suppresses every window. No stage is added and the
+short-occasion latency is that of release 1.0. Each detector gains the
+fold's five flip-flops (two sequencing flip-flops and the three compare
+flags) on the detector gate, which is open while a root starts and runs.
 
-A first layout of release 1.1 (run 11) chose between T and FLOOR - 1 in the
-start cycle itself. The 32-bit compare and the decrement then followed the
-limit's selection by the head buffer, and the path missed the 941 ps period
-by 840 ps at the slow corner.
+Two earlier layouts of release 1.1 (run 11) missed setup. The first chose
+between T and FLOOR - 1 in the start cycle itself. The 32-bit compare and
+the decrement then followed the limit's selection by the head buffer, and
+the path missed the 941 ps period by 840 ps at the slow corner. The second
+loaded FLOOR itself after the start, with a floor flag and an equality term
+in each window test. The window tests then changed, so their result queue
+and record registers took the patch's logic on their paths, and 25 of them
+still missed setup by up to 114.9 ps after the timing repair.
 
 The 64 floor flip-flops belong to the configuration registers. They are
 clocked by the configuration gate, which passes a clock only for an access,

@@ -489,11 +489,24 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
+# A 1.0 cell that loads a patch net stays free in repair_design, which
+# stops with RSZ-3006 when it buffers a net in front of a held load.
+# Its own outputs drive held 1.0 nets, so only their drivers are sized,
+# and it is held again for the setup repair (masters checked after).
+set sinks [dict create]
+foreach net [$block getNets] {
+  if {[$start_block findNet [$net getName]] ne "NULL"} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      dict set sinks [[$iterm getInst] getName] 1
+    }
+  }
+}
 set held {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $patch_cells $name] && [lsearch -exact [dict values $isolated] $name] < 0 &&
-      ![$inst isDoNotTouch]} {
+      ![dict exists $sinks $name] && ![$inst isDoNotTouch]} {
     $inst setDoNotTouch 1
     lappend held $inst
   }
@@ -507,6 +520,14 @@ foreach net [$block getNets] {
 # Placement estimates read the wires into the patch's dense cells short,
 # so the repair keeps a margin below the limits
 repair_design -slew_margin 15 -cap_margin 15
+foreach name [dict keys $sinks] {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && ![dict exists $patch_cells $name] && ![$inst isDoNotTouch] &&
+      [lsearch -exact [dict values $isolated] $name] < 0} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
 
 # Cells on paths that miss setup by more than a resize can recover are
 # held as well, since those paths need a change of the patch's logic.
@@ -535,7 +556,8 @@ foreach inst [$block getInsts] {
   incr hopeless
 }
 utl::info FLW 957 "$hopeless cells of the patch held on paths that miss setup by more than $repair_reach ps"
-repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_vt_swap -skip_crit_vt_swap
+repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_size_down -skip_vt_swap \
+  -skip_crit_vt_swap
 foreach object $held {
   $object setDoNotTouch 0
 }

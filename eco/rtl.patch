@@ -1,6 +1,6 @@
 diff -ruN a/rtl/ahb_slave.sv b/rtl/ahb_slave.sv
---- a/rtl/ahb_slave.sv
-+++ b/rtl/ahb_slave.sv
+--- a/rtl/ahb_slave.sv	2026-12-23 19:21:31.972339988 +0000
++++ b/rtl/ahb_slave.sv	2026-12-23 19:21:31.980272166 +0000
 @@ -87,7 +87,7 @@
          local_register = (ahb_haddr[7:2] == 6'h00) || (ahb_haddr[7:2] == 6'h01);
          core_register  = (ahb_haddr[7:2] == 6'h02) || (ahb_haddr[7:2] == 6'h03)
@@ -11,8 +11,8 @@ diff -ruN a/rtl/ahb_slave.sv b/rtl/ahb_slave.sv
        4'h1,
        4'h2: begin
 diff -ruN a/rtl/config_regs.sv b/rtl/config_regs.sv
---- a/rtl/config_regs.sv
-+++ b/rtl/config_regs.sv
+--- a/rtl/config_regs.sv	2026-12-23 19:21:31.972727854 +0000
++++ b/rtl/config_regs.sv	2026-12-23 19:21:31.980610990 +0000
 @@ -25,6 +25,7 @@
    output logic [8:0]        long_ncs,
    output logic [6:0]        long_nwin,
@@ -96,8 +96,8 @@ diff -ruN a/rtl/config_regs.sv b/rtl/config_regs.sv
    // Control and status
    // ------------------------------------------------------------
 diff -ruN a/rtl/peak_detector.sv b/rtl/peak_detector.sv
---- a/rtl/peak_detector.sv
-+++ b/rtl/peak_detector.sv
+--- a/rtl/peak_detector.sv	2026-12-23 19:21:31.973422956 +0000
++++ b/rtl/peak_detector.sv	2026-12-23 19:22:54.290567992 +0000
 @@ -12,6 +12,7 @@
    input  logic [8:0]  ncs,
    input  logic [6:0]  nwin,
@@ -106,15 +106,15 @@ diff -ruN a/rtl/peak_detector.sv b/rtl/peak_detector.sv
  
    // Root descriptors in grant order
    input  logic        descriptor_valid,
-@@ -213,16 +214,54 @@
+@@ -213,16 +214,50 @@
        endcase
    end
  
 +  // Floor folded into the limit in the two cycles after the start, off
-+  // the start path: when FLOOR > T the limit becomes FLOOR and the
-+  // window test becomes P >= FLOOR, which implies P > T. FLOOR is
-+  // compared with T in halves in the first cycle and loaded in the
-+  // second; the first window test reads the limit four cycles after
++  // the start path: when FLOOR > T the limit becomes FLOOR - 1, so the
++  // 1.0 window test P > limit reads P >= FLOOR, which implies P > T.
++  // FLOOR is compared with T in halves in the first cycle and loaded in
++  // the second; the first window test reads the limit four cycles after
 +  // the start.
 +  logic        fold_1;
 +  logic        fold_2;
@@ -122,7 +122,6 @@ diff -ruN a/rtl/peak_detector.sv b/rtl/peak_detector.sv
 +  logic        fold_high_equal;
 +  logic        fold_low_greater;
 +  logic        floor_binds;
-+  logic        root_floor;
 +
 +  assign floor_binds = fold_2 && (fold_high_greater || (fold_high_equal && fold_low_greater));
 +
@@ -152,56 +151,31 @@ diff -ruN a/rtl/peak_detector.sv b/rtl/peak_detector.sv
        root_limit_over <= limit_over[head_buffer];
        root_base       <= 8'(11'(head_slot) * 11'(nwin));
      end
-+    if (start) begin
++    if (start)
 +      root_limit <= limit[head_buffer];
-+      root_floor <= 1'b0;
-+    end else if (floor_binds) begin
-+      root_limit <= detection_floor;
-+      root_floor <= 1'b1;
-+    end
++    else if (floor_binds)
++      root_limit <= detection_floor - 32'd1;
    end
  
    always_ff @(posedge clk) begin
-@@ -343,6 +382,7 @@
-     logic                     high_greater_6;
-     logic                     high_equal_6;
-     logic                     low_greater_6;
-+    logic                     low_equal_6;
- 
-     always_ff @(posedge clk) begin
-       if (rst) begin
-@@ -363,6 +403,14 @@
-       high_greater_6 <= data_5[31:16] > root_limit[31:16];
-       high_equal_6   <= data_5[31:16] == root_limit[31:16];
+@@ -365,6 +400,13 @@
        low_greater_6  <= data_5[15:0] > root_limit[15:0];
-+      low_equal_6    <= data_5[15:0] == root_limit[15:0];
-+    end
-+
+     end
+ 
 +    // The limit is final three cycles after the start
 +    always @(posedge clk) begin
 +      if (!rst && (fold_1 || fold_2))
 +        assert (flight_valid[DIVIDER_LATENCY-1:4] == '0)
 +        else $error("peak_detector: a window test reads the limit while the floor is folded in");
-     end
- 
++    end
++
      // Stage M1: compares against the running maximum and the point
-@@ -411,7 +459,8 @@
-       m2_key                <= key;
-       m2_power              <= data_6;
-       m2_advance            <= advance;
--      m2_detect             <= !root_limit_over && (high_greater_6 || (high_equal_6 && low_greater_6));
-+      m2_detect             <= !root_limit_over && (high_greater_6 ||
-+                               (high_equal_6 && (low_greater_6 || (root_floor && low_equal_6))));
-       m2_not_below_max      <= data_6 >= max_power;
-       m2_not_below_previous <= data_6 >= m2_power;
-       m2_forward            <= m2_valid && m2_update;
-@@ -763,7 +812,15 @@
-         test_entry <= memory_read_data[root_buffer][44:0];
+     // ahead, which may become the maximum in the same cycle.
+     logic [6:0]  key;
+@@ -764,6 +806,13 @@
      end
  
--    assign test_detect = test_3_valid && !root_limit_over && test_entry[31:0] > root_limit;
-+    assign test_detect = test_3_valid && !root_limit_over &&
-+                         (test_entry[31:0] > root_limit || (root_floor && test_entry[31:0] == root_limit));
+     assign test_detect = test_3_valid && !root_limit_over && test_entry[31:0] > root_limit;
 +
 +    // The limit is final three cycles after the start
 +    always @(posedge clk) begin
@@ -213,8 +187,8 @@ diff -ruN a/rtl/peak_detector.sv b/rtl/peak_detector.sv
  
      // Result queue, passed by when empty
 diff -ruN a/rtl/prach_top.sv b/rtl/prach_top.sv
---- a/rtl/prach_top.sv
-+++ b/rtl/prach_top.sv
+--- a/rtl/prach_top.sv	2026-12-23 19:21:31.973576964 +0000
++++ b/rtl/prach_top.sv	2026-12-23 19:21:31.981299399 +0000
 @@ -143,6 +143,7 @@
    logic [8:0]        long_ncs;
    logic [6:0]        long_nwin;
