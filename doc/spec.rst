@@ -1119,9 +1119,9 @@ between T and FLOOR - 1 in the start cycle itself. The 32-bit compare and
 the decrement then followed the limit's selection by the head buffer, and
 the path missed the 941 ps period by 840 ps at the slow corner. The second
 loaded FLOOR itself after the start, with a floor flag and an equality term
-in each window test. The window tests then changed, so their result queue
-and record registers took the patch's logic on their paths, and 25 of them
-still missed setup by up to 114.9 ps after the timing repair.
+in each window test. The short window test then changed, so the short
+detector's 32 record registers took the equality term on their paths, and
+they still missed setup by up to 117.9 ps after the timing repair.
 
 The 64 floor flip-flops belong to the configuration registers. They are
 clocked by the configuration gate, which passes a clock only for an access,
@@ -1155,7 +1155,14 @@ unchanged with both floors at their reset value of 0. The registers run and
 the configuration unit bench use 0x050 as their unmapped address in release
 1.1, in place of 0x040. The case generator's floor case plants the same
 preambles in five occasions of each format and sets each occasion's floor
-from that occasion's maxima without a floor.
+from that occasion's maxima without a floor. Two more occasions of each
+format are quiet cells, with bins at most 500, so that M is small, T
+moves in steps of 8 (short) and 10 (long), and FLOOR and T share their
+upper 16 bits. The sixth has a floor between two peaks of the first root.
+In the seventh the generator sets the level of one preamble on the second
+root so that its window maximum P is less than 8 under T with bit 3
+clear, and makes P the floor. FLOOR + 8 is then above T, and the window
+must still be rejected because P is not greater than T.
 
 ==============  =========================================================================
 Run             Floor cases
@@ -1163,9 +1170,11 @@ Run             Floor cases
 basic           the floor case with the format running: a floor between two peaks of
                 the first root, a floor equal to a window maximum, a floor above every
                 peak (no detection, count 0), a floor equal to a maximum that T
-                already rejects, and 0 written after nonzero floors; records and end
-                record counts against the model; FLOOR writes refused while the format
-                is enabled and while it is disabled but not idle
+                already rejects, 0 written after nonzero floors, and in the quiet
+                occasions a floor between two peaks and a floor equal to a maximum less
+                than 8 under T; records and end record counts against the model; FLOOR
+                writes refused while the format is enabled and while it is disabled but
+                not idle
 registers       reset value and read-back of both floors with whole-word values, narrow
                 and misaligned floor transfers, writes refused while enabled and while
                 not idle, floors back at 0 before the basic traffic
@@ -1174,7 +1183,12 @@ resets          FLOOR write and read during a core reset, a FLOOR write in the f
                 floors cleared by the core reset
 ==============  =========================================================================
 
-On the patched RTL the mutant check draws three mutants in the new logic,
-and the registers run catches all three. The draws reach 29 of 30 and 20 of
-20, and with seed 2 27 of 30 and 19 of 20, with the survivors of section
-10.2.
+On the patched RTL the default draw has two mutants in the new logic. The
+registers run catches the inverted floor lock of the FLOOR write. Bit 3 of
+the short FLOOR stuck at 1 in the fold's low-half compare is caught by the
+quiet near occasion of the basic run, and also by the stall run, where THR
+0 gives T = 0 and the faulty compare makes the zero floor bind, so the limit
+wraps to 2^32 - 1. Seed 2 draws the FLOOR write's address decode and the
+upper-half compare of the long window test, caught by the registers and
+stall runs. The draws reach 29 of 30 and 20 of 20, and with seed 2 27 of 30
+and 19 of 20, with the survivors of section 10.2.

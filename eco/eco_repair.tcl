@@ -490,9 +490,9 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 # A 1.0 cell that loads a patch net stays free in repair_design, which
-# stops with RSZ-3006 when it buffers a net in front of a held load.
-# Its own outputs drive held 1.0 nets, so only their drivers are sized,
-# and it is held again for the setup repair (masters checked after).
+# stops with RSZ-3006 when it buffers a net in front of a held load. It
+# drives only held 1.0 nets, so nothing sizes it there, and it is held
+# again for the setup repair. Every 1.0 master is checked afterwards.
 set sinks [dict create]
 foreach net [$block getNets] {
   if {[$start_block findNet [$net getName]] ne "NULL"} continue

@@ -78,7 +78,7 @@ Release 1.1 is not signed off. What stands, with the run that gave it:
 | Item | State |
 |---|---|
 | Function | floor per format in the specification, interface description, model, cases and bench (floor cases in the basic, registers and resets runs) |
-| Patched copy, design and bench | `signoff run signoff/prach_eco.toml --only design,bench` passes (14 and 16 items); on the refolded RTL coverage 3 of 3 and mutants 2 of 2 pass (all 86.7%, control 100.0%, one survivor in the new logic, see Open items); `make test-eco-fold-assert` shows the fold assertion stopping a late-fold copy (run 11) |
+| Patched copy, design and bench | `signoff run signoff/prach_eco.toml --only design,bench` passes (14 and 16 items); on the refolded RTL, with the floor case's quiet occasions, coverage 3 of 3 and mutants 2 of 2 pass (all 90.0%, control 100.0%, no survivor in the new logic); `make test-eco-fold-assert` shows the fold assertion stopping a late-fold copy (run 11) |
 | Patch | run 11, second layout: 397 of 29,162 endpoints differ, proved by ABC; 2,008 cells added (77 flip-flops), 1,237 removed, 3,208 nets to route. The first layout (run 10's RTL) missed setup by 840 ps on the start-cycle fold, so the fold now runs in the two cycles after the start (Specification, section 11.2) |
 | Insertion trial (review case E4) | 57 buffers routed to 0 markers, sign-off routing check passes, 0 untouched wires changed (run 9) |
 | ECO routing | 3,208 nets and 201 released nets routed to 0 markers in three rounds (55 min, 17.5 GB peak, 8 threads); later rounds route only the nets left in a marker (run 11) |
@@ -173,9 +173,6 @@ as a limitation:
 - The ECO's routing holds every other net fixed and releases the held
   nets that block a new pin; each round is a scratch session with a
   pin-access step of 2 to 5 minutes (run 11).
-- One mutant survives in the 1.1 logic: the short detector's floor bit 3
-  stuck at 1 in the fold's low-half compare. Killing it needs a window
-  maximum within 7 below T with a floor between; no case plants one yet.
 - The flow's own final report gives a vectorless static drop of 4.00% on
   VDD. It is an artefact of that analysis, not a weak spot of the grid: the
   sign-off's analysis puts 1.3 mV on the same node (doc/integration.rst,
