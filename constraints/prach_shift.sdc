@@ -8,3 +8,6 @@
 # without a clock.
 set prach_mode shift
 source [file join [file dirname [info script]] prach_flow.sdc]
+
+# Release 1.1 floor exceptions
+source [file join [file dirname [info script]] prach_floor.sdc]

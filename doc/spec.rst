@@ -1108,7 +1108,14 @@ FLOOR is greater. The first window test reads the limit four cycles after
 the start in the short format and six in the long format, and an assertion
 in each detector stops the bench if a window test reads the limit while the
 floor is being folded in. The floor is static while its format runs, so the
-decrement is settled long before it is loaded. A limit above 32 bits
+decrement is settled long before it is loaded. The constraints give the
+path from the floor registers into the limit two cycles for setup (a
+multicycle path, with hold at the launch edge), because the decrement is
+a 32-bit borrow chain that takes about 820 ps at the slow corner. A probe
+bound into each detector checks in every probe run that FLOOR keeps the
+value of the start cycle through both fold cycles, and a copy whose short
+FLOOR changes in the first fold cycle is seen to fail it
+(``make test-eco-floor-probe``). A limit above 32 bits
 (``limit_over``) still suppresses every window. No stage is added and the
 short-occasion latency is that of release 1.0. Each detector gains the
 fold's five flip-flops (two sequencing flip-flops and the three compare

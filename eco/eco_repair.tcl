@@ -5,6 +5,7 @@
 set here [file dirname [file normalize [info script]]]
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_eco_routed.odb 5_eco_start.sdc
+source $here/../constraints/prach_floor.sdc
 source $here/route_changed.tcl
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -177,6 +178,7 @@ report_slacks "Patched and routed"
 # nets here are those that kept 1.0 loads and gained new ones.
 set loaded [dict create]
 set enable_nets [dict create]
+set enable_loads [dict create]
 set skipped [dict create clock 0 scan_enable 0 no_start_load 0]
 foreach name [read_lines $::env(RESULTS_DIR)/5_eco_touched.txt] {
   set net [$block findNet $name]
@@ -209,6 +211,7 @@ foreach name [read_lines $::env(RESULTS_DIR)/5_eco_touched.txt] {
   } elseif {$enable} {
     dict incr skipped scan_enable
     dict set enable_nets $name 1
+    dict set enable_loads $name $new
   } elseif {!$kept} {
     dict incr skipped no_start_load
   } else {
@@ -216,7 +219,7 @@ foreach name [read_lines $::env(RESULTS_DIR)/5_eco_touched.txt] {
   }
 }
 utl::info FLW 933 "[dict size $loaded] nets of 1.0 carry new loads; left as they are: [dict get $skipped clock]\
- clock nets, [dict get $skipped scan_enable] scan-enable nets and [dict get $skipped no_start_load] nets\
+ clock nets, [dict get $skipped scan_enable] scan-enable nets (buffered only for a limit) and [dict get $skipped no_start_load] nets\
  that lost every 1.0 load"
 
 # --------------------------------------------------------------
@@ -268,6 +271,8 @@ set isolation_large      16
 set isolation_margin     5.0
 set isolated [dict create]
 
+# A scan-enable net gets a buffer only for a limit, since it carries no
+# functional path
 proc isolation_targets {} {
   set targets [dict create]
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $::work/limits.rpt
@@ -276,7 +281,11 @@ proc isolation_targets {} {
     set pin [sta::find_pin [lindex $line 0]]
     if {$pin eq "NULL" || $pin eq ""} continue
     set net [db_net_of $pin]
-    if {$net ne "NULL" && [dict exists $::loaded [$net getName]]} {
+    if {$net eq "NULL"} continue
+    if {[dict exists $::enable_loads [$net getName]] && ![dict exists $::loaded [$net getName]]} {
+      dict set ::loaded [$net getName] [dict get $::enable_loads [$net getName]]
+    }
+    if {[dict exists $::loaded [$net getName]]} {
       dict set targets [$net getName] limit
     }
   }
@@ -288,7 +297,7 @@ proc isolation_targets {} {
       foreach pin [[$path path] pins] {
         set net [db_net_of $pin]
         if {$net eq "NULL" || ![dict exists $::loaded [$net getName]] ||
-            [dict exists $::isolated [$net getName]]} continue
+            [dict exists $::isolated [$net getName]] || [dict exists $::enable_nets [$net getName]]} continue
         set count [llength [dict get $::loaded [$net getName]]]
         if {$worst eq "" || $count > $most} {
           set worst [$net getName]
@@ -421,9 +430,8 @@ proc swap_to_slvt {inst} {
 
 set swapped_cells {}
 
-# Scan-enable nets are never buffered, so where the new flip-flops'
-# SE pins push one past the slew or capacitance limit, its driver
-# gets the SLVT twin instead
+# Where a scan-enable net still breaks the slew or capacitance limit
+# after its isolation, its driver gets the SLVT twin
 report_check_types -max_slew -max_capacitance -violators > $work/limits.rpt
 set drivers [dict create]
 foreach line [read_lines $work/limits.rpt] {
@@ -775,7 +783,13 @@ foreach start_inst [$start_block getInsts] {
 }
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-file copy -force $::env(RESULTS_DIR)/5_eco_start.sdc $::env(RESULTS_DIR)/5_route.sdc
+set stream [open $::env(RESULTS_DIR)/5_route.sdc w]
+foreach file [list $::env(RESULTS_DIR)/5_eco_start.sdc $here/../constraints/prach_floor.sdc] {
+  set source [open $file]
+  puts $stream [read $source]
+  close $source
+}
+close $stream
 
 # --------------------------------------------------------------
 # Timing on extracted parasitics

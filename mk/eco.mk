@@ -93,7 +93,7 @@ eco-apply: eco-patch
 .PHONY: eco-route eco-repair eco-finish
 
 ROUTE_INPUTS  = $(ECO_RESULTS)/.stamp_apply eco/eco_route.tcl eco/route_changed.tcl eco/route_scratch.tcl
-REPAIR_INPUTS = $(ECO_RESULTS)/.stamp_route eco/eco_extract.tcl eco/eco_repair.tcl
+REPAIR_INPUTS = $(ECO_RESULTS)/.stamp_route eco/eco_extract.tcl eco/eco_repair.tcl constraints/prach_floor.sdc
 FINISH_INPUTS = $(ECO_RESULTS)/.stamp_repair flow/final_rc.tcl flow/route.mk
 
 eco-route: eco-apply
@@ -182,7 +182,7 @@ signoff-eco: eco-finish
 # Continuous integration of the patched copy
 # --------------------------------------------------------------
 
-.PHONY: ci-eco
+.PHONY: ci-eco eco-probe-run test-eco-floor-probe test-eco-fold-assert
 
 # The detectors' fold assertion stops a bench run in a copy of the
 # patched RTL whose fold starts two cycles late, so that the short
@@ -200,9 +200,41 @@ test-eco-fold-assert: eco-tree
 	$(call expect_failure,$(MAKE) --no-print-directory check-reset-x RESET_X_RTL=$(FOLD_PLANT) \
 	  RESET_X_WORK=$(FOLD_PLANT)_run,$(FOLD_PLANT).log,RTL whose floor fold starts two cycles late,'reads the limit while the floor is folded in')
 
+# One probe run of the patched bench, the workload, on the RTL in
+# PROBE_RTL
+PROBE_FILES = tb/ahb_master.sv tb/ingest_driver.sv tb/report_monitor.sv tb/prach_tb.sv tb/prach_probes.sv
+
+eco-probe-run: eco-tree
+	rm -rf $(PROBE_WORK)
+	mkdir -p $(PROBE_WORK)
+	cd $(ECO_TREE) && timeout 900 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module prach_tb \
+	  -j 4 --Mdir $(abspath $(PROBE_WORK))/obj $(PROBE_FILES) $(sort $(wildcard $(abspath $(PROBE_RTL))/*.sv)) \
+	  tb/models/*.v > $(abspath $(PROBE_WORK))/build.log 2>&1 \
+	  || { tail -n 20 $(PROBE_WORK)/build.log; echo "eco-probe-run: FAIL the bench did not build"; exit 1; }
+	cd $(ECO_TREE) && timeout 600 $(abspath $(PROBE_WORK))/obj/Vprach_tb +test=workload +probes +cases=tests/cases \
+	  +period_ns=0.941 > $(abspath $(PROBE_WORK))/run.log 2>&1 \
+	  || { tail -n 20 $(PROBE_WORK)/run.log; echo "eco-probe-run: FAIL the run stopped"; exit 1; }
+	grep '^ERROR' $(PROBE_WORK)/run.log | head -n 5
+	grep -q '^BENCH PASS' $(PROBE_WORK)/run.log || { echo "eco-probe-run: FAIL"; exit 1; }
+	echo "eco-probe-run: PASS"
+
+# The floor probe stops a workload run on a copy whose short detector
+# sees its FLOOR change in the first fold cycle
+FLOOR_PLANT := $(BUILD)/checks_eco/tests/floor_moving_rtl
+
+test-eco-floor-probe: eco-tree
+	rm -rf $(FLOOR_PLANT)
+	mkdir -p $(FLOOR_PLANT)
+	cp $(ECO_TREE)/rtl/*.sv $(FLOOR_PLANT)/
+	sed -i "s/^\( *\.detection_floor *\)(short_floor),/\1(short_floor ^ {31'd0, short_detector.fold_1}),/" \
+	  $(FLOOR_PLANT)/prach_top.sv
+	grep -q 'short_floor ^' $(FLOOR_PLANT)/prach_top.sv
+	$(call expect_failure,$(MAKE) --no-print-directory eco-probe-run PROBE_RTL=$(FLOOR_PLANT) \
+	  PROBE_WORK=$(FLOOR_PLANT)_run,$(FLOOR_PLANT).log,RTL whose short FLOOR moves in the fold,'FLOOR moved from')
+
 # The patches apply, the model and cases of the copy pass, and its
 # design file and bench pass sign-off's design and bench checks
-ci-eco: eco-tree test-eco-fold-assert
+ci-eco: eco-tree test-eco-fold-assert test-eco-floor-probe
 	cd $(ECO_TREE) && python3 -m unittest model.test_model
 	rm -rf $(ECO_DIR)/cases
 	cd $(ECO_TREE) && python3 model/gen_cases.py --output $(abspath $(ECO_DIR))/cases

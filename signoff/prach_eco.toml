@@ -186,16 +186,17 @@ load_ff = 5.0
 # Bounds of the ECO, from the patch's size
 # --------------------------------------------------------------
 
-# The patch adds 1,335 cells and removes 488, and 1,999 nets lose their
-# wires (run 10). The bounds leave 10% for the timing repair's cells and
-# the router's released nets; no start cell may move.
+# The patch adds 1,348 cells and removes 482, and 2,020 nets lose their
+# wires (run 12). The cell bounds leave 10% for the timing repair's
+# buffers and delay cells, the net bound 20% for the held nets that the
+# router releases and the nets of swapped cells; no start cell may move.
 [[goal]]
 figure = "cells_added"
-max    = 1470
+max    = 1480
 
 [[goal]]
 figure = "cells_removed"
-max    = 540
+max    = 530
 
 [[goal]]
 figure = "cells_moved"
@@ -203,4 +204,4 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 2400
+max    = 2420
