@@ -121,10 +121,11 @@ clean-flow:
 
 # The placed database and the flow's own settings
 PLACED_ODB ?= $(firstword $(wildcard $(RESULTS)/3_place.odb $(RESULTS)/3_3_place_gp.odb))
+OUTLINE_RPT ?= $(REPORTS)/2_0_outline.rpt
 
 check-floorplan:
 	PRACH_ODB="$(PLACED_ODB)" \
-	PRACH_OUTLINE="$(REPORTS)/2_0_outline.rpt" \
+	PRACH_OUTLINE="$(OUTLINE_RPT)" \
 	PRACH_REPORT="$(REPORTS)/check_floorplan.rpt" \
 	PRACH_SETTINGS="$$($(ORFS) print-MAX_ROUTING_LAYER print-MIN_ROUTING_LAYER print-IO_PLACER_H print-IO_PLACER_V)" \
 	openroad -exit -no_init -threads 2 scripts/check_floorplan.tcl

@@ -9,20 +9,29 @@ usage: frozen_except.py CHANGES REPAIR OUTPUT
 
 CHANGES is the patch's list (added and removed cells) and REPAIR the
 timing repair's (swapped cells, and the buffers and delay cells that it
-added). Every name is listed with its reason, so that the frozen check
-holds the rest of the 1.0 layout. A line of another kind stops it.
+added). The frozen check judges only what changed among the start
+database's cells and the clock tree's sinks, so the table lists the
+removed cells and the new flip-flops, each group with its reason. New
+gates, buffers and delay cells and same-footprint swaps leave the start
+placement as it was and are not listed. A line of another kind, or an
+added cell that is neither a patch gate nor a register, stops it.
 """
 
 import sys
 
 REASONS = {
-    "added": "added by the functional patch: floor registers and the changed cones",
     "removed": "left without a load by the patch and removed",
-    "resized": "swapped to their SLVT twins, same footprint, for setup or scan-enable slew",
-    "isolation": "added as buffers between a 1.0 net and the loads that the patch put on it",
-    "buffer": "added as buffers on nets of the patch for slew or setup",
-    "hold": "added as delay cells for hold",
+    "register": "added as the patch's flip-flops, each on the nearest leaf of its own gate's tree",
 }
+
+
+def is_register(name):
+    # Registers keep their RTL names with the flip-flop suffix of synthesis
+    if "$_" in name and "DFF" in name:
+        return True
+    if name.startswith("eco__"):
+        return False
+    sys.exit(f"frozen_except: added cell {name} is neither a patch gate nor a register")
 
 
 def read(path, kinds):
@@ -41,11 +50,11 @@ def main():
     changes, repair, output = sys.argv[1:4]
     groups = {key: [] for key in REASONS}
     for kind, name in read(changes, ("added", "removed")):
-        groups[kind].append(name)
-    # A resized cell of the patch is already listed as added
-    for kind, name in read(repair, ("resized", "isolation", "buffer", "hold", "patch_resized")):
-        if kind != "patch_resized":
-            groups[kind].append(name)
+        if kind == "removed":
+            groups["removed"].append(name)
+        elif is_register(name):
+            groups["register"].append(name)
+    read(repair, ("resized", "isolation", "buffer", "hold", "patch_resized"))
 
     lines = [
         "# Written by eco/frozen_except.py from the change lists of the ECO",

@@ -134,10 +134,12 @@ ECO_CHECKS := check-shape check-floorplan check-cells check-clocks check-scan ch
 
 # The checks of 1.0, on the ECO's results, the patched RTL and its
 # bench; the floorplan check reads the final database, since the ECO
-# has no placement stage of its own
+# has no placement stage of its own, and the 1.0 outline report, since
+# the ECO keeps the outline
 ECO_CHECK_ARGS = FLOW_VARIANT=$(ECO_VARIANT) CHECKS=$(BUILD)/checks_eco DESIGN_FILE=eco/design.json \
                  PROBES_FILE=$(ECO_TREE)/tb/prach_probes.sv RESET_X_RTL=$(ECO_TREE)/rtl \
-                 PLACED_ODB=$(ECO_RESULTS)/6_final.odb
+                 PLACED_ODB=$(ECO_RESULTS)/6_final.odb \
+                 OUTLINE_RPT=$(FLOW_WORK)/reports/asap7/prach/base/2_0_outline.rpt
 
 eco-checks:
 	mkdir -p $(BUILD)/signoff_eco
