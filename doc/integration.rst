@@ -44,6 +44,12 @@ release 1.1 are those of release 1.0, and the supply-only layers M8 and M9
 are unchanged, so a chip floorplan made for release 1.0 takes release 1.1
 without change.
 
+The constraints of release 1.1 give the path from the floor registers into
+each detector's limit two cycles for setup, with hold at the launch edge,
+because FLOOR is static while its format runs. The top-level timing of the
+block's hand-off SDC carries that multicycle path. Release 1.1 is not yet
+signed off, and its hand-off views are not a release.
+
 
 2 Outline
 =========

@@ -11,7 +11,9 @@ extracted timing at both corners and its DRC marker count. Area is standard-cell
 area. Run 9 gives the ECO session's slack on the 1.0 parasitics and, as
 DRC, the sign-off routing check's markers. It built no GDS. Run 11 gives the
 second layout's slack after the isolation buffers and SLVT swaps, on its
-own extraction, and as DRC the router's markers; it built no GDS.
+own extraction, and as DRC the router's markers; it built no GDS. Run 12
+gives the third layout's slack on the repair stage's own extraction, and
+as DRC the router's markers; its sign-off verdicts are in its record.
 
 ===  ==============================  ========  =========  ======  ========  =====  ==========  ==========================================
 Run  Stage reached                   WNS (ps)  TNS (ps)   Hold    Overflow  DRC    Area (um2)  Outcome
@@ -27,6 +29,7 @@ Run  Stage reached                   WNS (ps)  TNS (ps)   Hold    Overflow  DRC 
 9    ECO insertion trial, routed     +9.99     0.0        +12.00  --        0      --          cut nets routed clean, not a release
 10   release 1.1 ECO, routing        --        --         --      --        1      --          patch applied; routing not closed
 11   release 1.1 ECO, routed twice   -114.86   -1,869.2   -9.26   --        0      --          fold moved off the start path; repair open
+12   release 1.1 ECO, GDS, sign-off  +5.72     0.0        +6.52   --        0      --          timing met; lvs, routing, ports, clock slew
 ===  ==============================  ========  =========  ======  ========  =====  ==========  ==========================================
 
 The area of run 1 is before scan, that of run 2 after the scan swap, and

@@ -22,10 +22,10 @@ doc/release-1.0.rst, causes and fixes in runs/r08_closure.rst). Release 1.1
 adds an absolute detection floor per format (LONG_FLOOR at 0x040,
 SHORT_FLOOR at 0x044), made as a functional ECO on the 1.0 routed database
 that is to keep the 1.0 pins, outline and supply layers (Terek-PRACH
-Specification, section 11; runs/r10_floor_eco.rst and
-runs/r11_floor_eco_timing.rst). Release 1.1 is not signed off: its patch
-is routed to 0 router markers, and its timing repair is still open
-(section Release 1.1).
+Specification, section 11; runs/r10_floor_eco.rst,
+runs/r11_floor_eco_timing.rst and runs/r12_floor_eco_signoff.rst). Release
+1.1 is not signed off: its third layout meets timing and passes
+equivalence, and five sign-off items stay open (section Release 1.1).
 
 The picture is the flow's own drawing of run 8's routed database. The 1.0
 RTL is frozen and the outline fixed: die 262.224 x 165.510 um (43,400.7
@@ -69,21 +69,33 @@ pipeline registers).
 The 1.0 configuration was signed off again at commit d930bc9, after the
 hand-off gained its shift-mode Liberty views: `make signoff-base` from a
 clean checkout gave SIGNOFF PASS (29 passed, record 22 of 22 within 2% of
-runs/signoff.csv) with every project check passing.
+runs/signoff.csv) with every project check passing. `make signoff-base` ran again
+on the build folder of run 12 at commit cf427a1 and gave SIGNOFF PASS (29
+passed, record 22 of 22) with every project check passing. The floor's
+constraint file, which the mode files read from commit f26759b on, adds
+nothing to the 1.0 netlist, which has no floor registers; the timing group
+(`--only sdc,exceptions,constrained,slack`) passes on 1.0 with it.
 
 ## Release 1.1
 
-Release 1.1 is not signed off. What stands, with the run that gave it:
+Release 1.1 is not signed off. Its third layout (run 12, commits f26759b
+and 16394cf) meets setup and hold at every corner and mode, passes
+equivalence against the patched synthesized netlist, and fails five
+sign-off items, each listed in `signoff/pending` with its figure and cause. What
+stands, with the run that gave it:
 
 | Item | State |
 |---|---|
 | Function | floor per format in the specification, interface description, model, cases and bench (floor cases in the basic, registers and resets runs) |
-| Patched copy, design and bench | `signoff run signoff/prach_eco.toml --only design,bench` passes (14 and 16 items); on the refolded RTL, with the floor case's quiet occasions, coverage 3 of 3 and mutants 2 of 2 pass (all 90.0%, control 100.0%, no survivor in the new logic); `make test-eco-fold-assert` shows the fold assertion stopping a late-fold copy (run 11) |
-| Patch | run 11, second layout: 397 of 29,162 endpoints differ, proved by ABC; 2,008 cells added (77 flip-flops), 1,237 removed, 3,208 nets to route. The first layout (run 10's RTL) missed setup by 840 ps on the start-cycle fold, so the fold now runs in the two cycles after the start (Specification, section 11.2) |
+| Patched copy, design and bench | `signoff run signoff/prach_eco.toml` on run 12: design 14 of 14, bench 16 of 16, coverage 3 of 3; with the floor case's quiet occasions mutants 2 of 2 (all 90.0%, control 100.0%, no survivor in the new logic); `make test-eco-fold-assert` and `make test-eco-floor-probe` show the fold assertion and the floor probe failing on planted copies |
+| RTL | the limit takes FLOOR - 1 two cycles after the start when FLOOR > T, so the 1.0 window tests stand (Specification, section 11.2); two earlier layouts missed setup by 840 ps (start-cycle fold) and 117.9 ps (floor flag and equality term), run 11 and run 12 |
+| Patch | run 12: 111 of 29,162 endpoints differ, proved by ABC; 1,348 cells added (74 flip-flops), 482 removed, 2,020 nets to route |
 | Insertion trial (review case E4) | 57 buffers routed to 0 markers, sign-off routing check passes, 0 untouched wires changed (run 9) |
-| ECO routing | 3,208 nets and 201 released nets routed to 0 markers in three rounds (55 min, 17.5 GB peak, 8 threads); later rounds route only the nets left in a marker (run 11) |
-| Timing repair | isolation buffers on the 1.0 nets that gained loads (31) and 396 SLVT swaps: every 1.0 endpoint meets setup and hold again, 32 patch endpoints miss by up to 114.9 ps at SS; the patch's own repair stops with RSZ-3006 (run 11) |
-| Sign-off of 1.1 | not run: hold repair, fill, GDS, hand-off and `signoff run signoff/prach_eco.toml` wait for the repaired database |
+| ECO routing | 2,020 nets and 233 released nets routed in three rounds to 0 markers of the flow's router (73 min, 15.0 GB peak, 8 threads, run 12); the sign-off routing check finds 240 (row below) |
+| Timing repair | 21 isolation buffers, 45 SLVT swaps, 23 buffers on patch nets, 6 delay cells, 90 nets routed again; two setup cycles from the floor registers into the limit (`constraints/prach_floor.sdc`, checked by the floor probe); sign-off slack passes (run 12) |
+| Sign-off of 1.1 | `signoff run signoff/prach_eco.toml` on run 12: SIGNOFF FAIL, 23 passed (slack, equiv, rtl, gatesim, design, bench, coverage, mutants, drc, ir, power among them); routing (240 markers on M2) and lvs (60 shorts) fail where held 1.0 wires cross new cells, electrical on 19 ports without a buffer, clocks on the floor registers' 114.9 ps clock slew, goals on 2,786 rerouted nets against a bound of 2,420; frozen failed on its exception list and passes after the fix (commit 16394cf) |
+| Project checks on the ECO database | check-shape, check-cells, check-clocks, check-scan, check-reset-x, check-idle-power and check-read-latency: pass (idle 10.5%, SLVT 7.4%, 48 chains with 13,427 flip-flops); check-floorplan fails, as it counts filler cells into the density and stops on a routed database (it was written for the placed database) |
+| Hand-off views | `make handoff FLOW_VARIANT=eco11 HANDOFF_DIR=build/handoff_eco` writes 14 views and its check passes (run 12); they are not a release, since 1.1 is not signed off |
 
 ## Use
 
@@ -164,9 +176,9 @@ whole layout flat.
 ## Open items
 
 Nothing is open in `signoff/pending` for release 1.0. Release 1.1 is not
-signed off (section above): its timing repair stops on the second layout,
-so its sign-off run, hand-off views and release are still to come. What is left
-as a limitation:
+signed off: the rows of `prach-eco` in `signoff/pending` give each open
+item with its figure and cause (section Release 1.1), and release 1.1 has
+no release run, release notes or tag. What is left as a limitation:
 
 - The macro Liberty views are typical only, derated by 10% at each corner,
   so every figure through a macro is an estimate.
