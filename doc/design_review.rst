@@ -196,13 +196,16 @@ The findings are listed below.
        placement check fails on every removed or moved start cell, while
        the plan exempted only new cells, which were never start cells.
      - blocking
-     - The frozen table's exceptions list every added, removed and resized
-       cell by name, in groups with their reasons, written from the ECO
-       stages' own lists and compared with them by ``make eco-frozen``.
+     - The frozen table's exceptions list every removed cell and every new
+       flip-flop (a new sink of the clock tree) by name, in groups with
+       their reasons, written from the ECO stages' own lists and compared
+       with them by ``make eco-frozen``. New gates and same-footprint
+       swaps change no start cell and are not listed.
        Only new cells are legalized, so no start cell moves. Setup is
        repaired by same-footprint swaps first. Goals bound the cells
        added, removed and moved and the nets routed again.
-     - the 1.1 sign-off run, frozen and goals checks
+     - the 1.1 sign-off run (run 12): frozen passes, cells moved 0;
+       goals fail on the rerouted-net bound (open)
    * - E2
      - The release 1.0 registers run and the configuration unit bench
        write and read 0x040 expecting ERROR. On the patched design both
@@ -220,7 +223,7 @@ The findings are listed below.
      - serious
      - The 1.1 configuration names its own design file, which lists the
        patched copy's RTL, bench and cases.
-     - the 1.1 sign-off run, rtl and bench checks
+     - the 1.1 sign-off run (run 12), rtl and bench checks, both passing
    * - E4
      - The cell-adding ECO had never routed to the end. Run 8's trial
        stopped in the router's first pass, and the floor cuts many more

@@ -105,8 +105,9 @@ The test command, which CI runs, is
 
 It builds the run-time platform, runs the model's tests and the unit benches,
 runs `signoff run signoff/prach.toml --only lock,design,bench,coverage,mutants`,
-applies the 1.1 patches to a copy and runs its model, cases and
-`signoff run signoff/prach_eco.toml --only design,bench` (`make ci-eco`),
+applies the 1.1 patches to a copy and runs its model, cases,
+`signoff run signoff/prach_eco.toml --only design,bench` and the planted
+copies of the fold assertion and the floor probe (`make ci-eco`),
 takes the flow through placement, runs `signoff run --early` on the placed
 database and holds the placement to the floorplan and scan targets. CI
 leaves out the flow's metric reports (`SKIP_REPORT_METRICS=1`), which
