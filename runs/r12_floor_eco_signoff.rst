@@ -6,7 +6,8 @@ Run 12 made the release 1.1 ECO a third time, from RTL whose limit takes
 FLOOR - 1 when the floor binds (Terek-PRACH Specification, section 11.2),
 repaired its timing, finished it and ran the 1.1 sign-off. Every stage is
 a target of ``mk/eco.mk`` on eight threads (``make eco-route``, ``make
-eco-repair``, ``make signoff-eco``), at commit f26759b.
+eco-repair``, ``make eco-finish``), from commit 752cca1 for the patch
+and its routing and f26759b for the repair, the finish and the sign-off.
 
 1. Why a third layout
 =====================
