@@ -50,6 +50,19 @@ proc touch {net} {
   }
 }
 
+# Loads of each input port's net as 1.0 left them: the port's own
+# buffer, by the 1.0 electrical rules
+set port_loads [dict create]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+  set keys [dict create]
+  foreach iterm [$net getITerms] {
+    dict set keys "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" 1
+  }
+  dict set port_loads [$net getName] $keys
+}
+
 remove_fillers
 global_route -start_incremental
 
@@ -100,6 +113,44 @@ foreach item [dict get $patch reconnect] {
   touch $net
 }
 utl::info FLW 970 "[llength $added] cells added, [llength [dict get $patch reconnect]] endpoints reconnected"
+
+# --------------------------------------------------------------
+# Port nets
+# --------------------------------------------------------------
+
+# Synthesis of the patched RTL proves the 1.0 input buffers' outputs
+# equal to their ports, so the patch may take a port's own net. Every
+# port keeps its single buffer: a load that the patch put on a port
+# net moves to that buffer's output, which carries the same value.
+set moved_loads 0
+dict for {name keys} $port_loads {
+  set net [$block findNet $name]
+  set fresh {}
+  set buffer ""
+  foreach iterm [$net getITerms] {
+    set key "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {![dict exists $keys $key]} {
+      lappend fresh $iterm
+    } elseif {[regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      set buffer [$iterm getInst]
+    }
+  }
+  if {![llength $fresh]} continue
+  if {$buffer eq "" || [dict size $keys] != 1} {
+    utl::error FLW 966 "Port net $name gains patch loads and has no single 1.0 buffer"
+  }
+  set output [[$buffer findITerm Y] getNet]
+  foreach iterm $fresh {
+    $iterm disconnect
+    $iterm connect $output
+    incr moved_loads
+  }
+  # The port net has its 1.0 pins again and keeps its 1.0 wire
+  dict unset touched $name
+  touch $output
+  utl::info FLW 975 "[llength $fresh] patch loads of port net $name moved to [$output getName] behind [$buffer getName]"
+}
+utl::info FLW 975 "$moved_loads patch loads moved from port nets to their buffers' outputs"
 
 # --------------------------------------------------------------
 # First places
@@ -188,29 +239,54 @@ proc driver_location {net} {
   return {0 0}
 }
 
+# Each new flip-flop hangs on the nearest leaf of its own gate's tree
+# that has taken fewer than leaf_share of them. In run 12 the floor
+# flip-flops stayed at the mean place of their data, 17 to 47 um from
+# their leaves' drivers, and their clock pins saw 115 ps of slew at the
+# typical corner against a limit of 60. A flip-flop farther than
+# leaf_reach from its leaf's driver therefore starts at that driver,
+# among the leaf's own sinks, and legalization puts it on the nearest
+# free site. The floor registers' outputs have two cycles into the
+# limit, so the longer data wires fall on paths with room to spare.
+set leaf_share 8
+set leaf_reach [ord::microns_to_dbu 8.0]
+set leaf_taken [dict create]
 foreach name $new_flops {
   set flop [$block findInst $name]
   set clock_pin [$flop findITerm CLK]
   set root [$clock_pin getNet]
   $clock_pin disconnect
   lassign [$flop getLocation] fx fy
-  set best ""
-  set best_distance 0
+  set candidates {}
   foreach leaf [tree_leaves $root] {
     lassign [driver_location $leaf] lx ly
-    set distance [expr {abs($lx - $fx) + abs($ly - $fy)}]
-    if {$best eq "" || $distance < $best_distance} {
+    lappend candidates [list [expr {abs($lx - $fx) + abs($ly - $fy)}] $leaf $lx $ly]
+  }
+  if {![llength $candidates]} {
+    utl::error FLW 964 "No clock leaf under [$root getName] for $name"
+  }
+  set best ""
+  foreach candidate [lsort -integer -index 0 $candidates] {
+    lassign $candidate distance leaf lx ly
+    set key [$leaf getName]
+    if {![dict exists $leaf_taken $key] || [dict get $leaf_taken $key] < $leaf_share} {
       set best $leaf
-      set best_distance $distance
+      dict incr leaf_taken $key
+      break
     }
   }
   if {$best eq ""} {
-    utl::error FLW 964 "No clock leaf under [$root getName] for $name"
+    utl::error FLW 964 "Every clock leaf under [$root getName] has $leaf_share new flip-flops; none left for $name"
   }
   $clock_pin connect $best
   touch $best
-  utl::info FLW 971 [format "%s on %s, %.1f um from its driver" $name [$best getName] \
-    [ord::dbu_to_microns $best_distance]]
+  set moved ""
+  if {$distance > $leaf_reach} {
+    $flop setLocation $lx $ly
+    set moved ", moved to the driver"
+  }
+  utl::info FLW 971 [format "%s on %s, %.1f um from its driver%s" $name [$best getName] \
+    [ord::dbu_to_microns $distance] $moved]
 }
 
 # --------------------------------------------------------------

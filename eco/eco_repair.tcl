@@ -110,7 +110,11 @@ proc report_slacks {label} {
       set worst [dict create]
       foreach path [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1 \
                       -endpoint_path_count 1] {
-        dict set worst [path_group $path] [get_property $path slack]
+        set group [path_group $path]
+        set slack [get_property $path slack]
+        if {![dict exists $worst $group] || $slack < [dict get $worst $group]} {
+          dict set worst $group $slack
+        }
       }
       set total [dict create]
       set count [dict create]
@@ -720,7 +724,7 @@ foreach name $extra {
   dict set nets $name 1
 }
 set route_start [clock seconds]
-set released [eco_route_changed [lsort [dict keys $nets]] $work/route]
+set released [eco_route_changed [lsort [dict keys $nets]] $work/route [dict keys $movable]]
 utl::info FLW 949 [format "%d nets routed again in %.1f min" [dict size $nets] \
   [expr {([clock seconds] - $route_start) / 60.0}]]
 

@@ -83,7 +83,218 @@ proc eco_copy_wires {file nets} {
   }
 }
 
-proc eco_route_changed {names work} {
+# --------------------------------------------------------------
+# Held wires over new cells
+# --------------------------------------------------------------
+
+# The scratch session holds every other net as special wiring, and the
+# router reports no conflict between two fixed shapes: a held wire and
+# a cell. In run 12, 1.0 wires that the ECO's legalization left over
+# new cells' M1 pins and M2 shapes gave 240 markers and 74 shorts at
+# sign-off while the ECO router reported none. A held net whose M1, V1
+# or M2 shapes come within a pitch of a new or moved cell's shapes on
+# the same layer is therefore routed again with the changed nets. A
+# pitch (36 nm) covers M2's spacing, end-of-line and keep-out rules
+# (18, 31 and 25 nm).
+set ::eco_cover_layers {M1 V1 M2}
+set ::eco_cover_bloat 0.036
+
+proc eco_wire_rects {wire} {
+  set rects {}
+  for {set i 0} {$i < [$wire length]} {incr i} {
+    if {([$wire getOpcode $i] & 0x1f) == 14} {
+      lappend rects [list [$wire getData $i] [$wire getData [expr {$i + 1}]] \
+        [$wire getData [expr {$i + 2}]] [$wire getData [expr {$i + 3}]]]
+    }
+  }
+  return $rects
+}
+
+# A cell's signal pin and obstruction boxes on the checked layers, in
+# the block's coordinates
+proc eco_cell_boxes {inst} {
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set bbox [$inst getBBox]
+  set x0 [$bbox xMin]
+  set y0 [$bbox yMin]
+  set orient [$inst getOrient]
+  set shapes [$master getObstructions]
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    foreach mpin [$mterm getMPins] {
+      lappend shapes {*}[$mpin getGeometry]
+    }
+  }
+  set boxes {}
+  foreach box $shapes {
+    if {[$box isVia]} {
+      utl::error FLW 984 "[$master getName] has a via among its pin or obstruction shapes"
+    }
+    set layer [[$box getTechLayer] getName]
+    if {$layer ni $::eco_cover_layers} continue
+    set bx0 [$box xMin]
+    set by0 [$box yMin]
+    set bx1 [$box xMax]
+    set by1 [$box yMax]
+    switch $orient {
+      R0   { set box [list [expr {$x0 + $bx0}] [expr {$y0 + $by0}] [expr {$x0 + $bx1}] [expr {$y0 + $by1}]] }
+      MX   { set box [list [expr {$x0 + $bx0}] [expr {$y0 + $height - $by1}] [expr {$x0 + $bx1}] [expr {$y0 + $height - $by0}]] }
+      MY   { set box [list [expr {$x0 + $width - $bx1}] [expr {$y0 + $by0}] [expr {$x0 + $width - $bx0}] [expr {$y0 + $by1}]] }
+      R180 { set box [list [expr {$x0 + $width - $bx1}] [expr {$y0 + $height - $by1}] \
+                           [expr {$x0 + $width - $bx0}] [expr {$y0 + $height - $by0}]] }
+      default { utl::error FLW 984 "[$inst getName] has orientation $orient" }
+    }
+    lappend boxes [list $layer {*}$box]
+  }
+  return $boxes
+}
+
+# Held nets (with a wire, not in routed) whose checked shapes come
+# within the bloat of the given cells' shapes
+proc eco_covered_nets {cells routed} {
+  set block [ord::get_db_block]
+  set bloat [ord::microns_to_dbu $::eco_cover_bloat]
+  set bin [ord::microns_to_dbu 1.0]
+  set bins [dict create]
+  set count 0
+  foreach name $cells {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      utl::error FLW 984 "Cell $name is not in the database"
+    }
+    foreach box [eco_cell_boxes $inst] {
+      lassign $box layer x0 y0 x1 y1
+      set box [list [expr {$x0 - $bloat}] [expr {$y0 - $bloat}] [expr {$x1 + $bloat}] [expr {$y1 + $bloat}]]
+      for {set bx [expr {[lindex $box 0] / $bin}]} {$bx <= [lindex $box 2] / $bin} {incr bx} {
+        for {set by [expr {[lindex $box 1] / $bin}]} {$by <= [lindex $box 3] / $bin} {incr by} {
+          dict lappend bins "$layer $bx $by" $box
+        }
+      }
+      incr count
+    }
+  }
+  set covered {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [dict exists $routed [$net getName]]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set hit 0
+    foreach shape [eco_wire_boxes $net $wire] {
+      lassign $shape layer x0 y0 x1 y1
+      if {$layer ni $::eco_cover_layers} continue
+      for {set bx [expr {$x0 / $bin}]} {!$hit && $bx <= $x1 / $bin} {incr bx} {
+        for {set by [expr {$y0 / $bin}]} {!$hit && $by <= $y1 / $bin} {incr by} {
+          if {![dict exists $bins "$layer $bx $by"]} continue
+          foreach box [dict get $bins "$layer $bx $by"] {
+            lassign $box cx0 cy0 cx1 cy1
+            if {$x0 < $cx1 && $cx0 < $x1 && $y0 < $cy1 && $cy0 < $y1} {
+              set hit 1
+              break
+            }
+          }
+        }
+      }
+      if {$hit} break
+    }
+    if {$hit} {
+      lappend covered [$net getName]
+    }
+  }
+  utl::info FLW 985 "[llength $cells] new or moved cells, $count shapes on $::eco_cover_layers;\
+ [llength $covered] held nets come within $::eco_cover_bloat um of them"
+  return $covered
+}
+
+# Every box of a routed wire, as {layer x0 y0 x1 y1}: segments with
+# their extensions, via boxes on each of their layers, and patches
+proc eco_wire_boxes {net wire} {
+  set boxes {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set last {}
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    switch $op {
+      0 {
+        set layer [$decoder getLayer]
+        set width [$layer getWidth]
+        set rule NULL
+        set last {}
+      }
+      11 {
+        set rule [[$decoder getRule] getNonDefaultRule]
+        set width [[$decoder getRule] getWidth]
+      }
+      4 - 5 {
+        if {$op == 4} {
+          lassign [$decoder getPoint] x y
+          set ext [expr {$width / 2}]
+        } else {
+          lassign [$decoder getPoint_ext] x y ext
+        }
+        if {[llength $last]} {
+          lassign $last lx ly lext
+          set half [expr {$width / 2}]
+          if {$lx == $x} {
+            set ya [expr {min($ly, $y)}]
+            set yb [expr {max($ly, $y)}]
+            set ea [expr {$ly <= $y ? $lext : $ext}]
+            set eb [expr {$ly <= $y ? $ext : $lext}]
+            lappend boxes [list [$layer getName] [expr {$x - $half}] [expr {$ya - $ea}] [expr {$x + $half}] [expr {$yb + $eb}]]
+          } elseif {$ly == $y} {
+            set xa [expr {min($lx, $x)}]
+            set xb [expr {max($lx, $x)}]
+            set ea [expr {$lx <= $x ? $lext : $ext}]
+            set eb [expr {$lx <= $x ? $ext : $lext}]
+            lappend boxes [list [$layer getName] [expr {$xa - $ea}] [expr {$y - $half}] [expr {$xb + $eb}] [expr {$y + $half}]]
+          } else {
+            utl::error FLW 984 "Net [$net getName] has a diagonal segment on [$layer getName] at ($x $y)"
+          }
+        }
+        set last [list $x $y $ext]
+      }
+      6 - 7 {
+        if {$op == 6} {
+          set via [$decoder getVia]
+        } else {
+          set via [$decoder getTechVia]
+        }
+        lassign $last x y
+        foreach box [$via getBoxes] {
+          set via_layer [$box getTechLayer]
+          if {$via_layer eq "NULL"} continue
+          lappend boxes [list [$via_layer getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+        }
+        if {[$via getBottomLayer] eq $layer} {
+          set layer [$via getTopLayer]
+        } else {
+          set layer [$via getBottomLayer]
+        }
+        set width [$layer getWidth]
+        if {$rule ne "NULL" && [$rule getLayerRule $layer] ne "NULL"} {
+          set width [[$rule getLayerRule $layer] getWidth]
+        }
+      }
+      8 {
+        if {![info exists rects]} {
+          set rects [eco_wire_rects $wire]
+        }
+        set rects [lassign $rects rect]
+        lassign $last x y
+        lassign $rect x1 y1 x2 y2
+        lappend boxes [list [$layer getName] [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+      }
+      1 - 2 - 3 {
+        utl::error FLW 984 "Net [$net getName] has a junction, short or virtual wire"
+      }
+    }
+  }
+  return $boxes
+}
+
+proc eco_route_changed {names work {fresh {}}} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
   file mkdir $work
@@ -119,6 +330,17 @@ proc eco_route_changed {names work} {
     utl::error FLW 992 "[llength $open] unlisted nets have no wire: [lrange $open 0 9]"
   }
 
+  # Held wires over the new and moved cells go too
+  set released {}
+  if {[llength $fresh]} {
+    foreach name [eco_covered_nets $fresh $routed] {
+      set net [$block findNet $name]
+      odb::dbWire_destroy [$net getWire]
+      dict set routed $name $net
+      lappend released $name
+    }
+  }
+
   # Scratch sessions. A held wire over a new cell's pins can leave a pin
   # without access, and the router then repeats its passes to the last
   # one on a short it cannot move. In run 10 the second round of 2,178
@@ -147,7 +369,6 @@ proc eco_route_changed {names work} {
   }
   write_guides $work/all.guide
 
-  set released {}
   set round_nets $routed
   for {set round 1} {1} {incr round} {
     set stream [open $work/changed.nets w]
@@ -212,5 +433,8 @@ proc eco_route_changed {names work} {
   if {[llength $released]} {
     utl::info FLW 989 "Released: [lrange $released 0 19]"
   }
+  set stream [open $work/routed.nets w]
+  puts $stream [join [lsort [dict keys $routed]] "\n"]
+  close $stream
   return $released
 }

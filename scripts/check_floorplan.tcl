@@ -101,6 +101,26 @@ proc next_link {net} {
   return [expr {$port ne {} ? [list port $port] : {}}]
 }
 
+# The highest routing level that a routed wire reaches, read with the
+# wire decoder: each path names its layer and each via its top layer
+proc wire_top_level {wire} {
+  set top 0
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    switch $op {
+      0 { set layer [$decoder getLayer] }
+      6 { set layer [[$decoder getVia] getTopLayer] }
+      7 { set layer [[$decoder getTechVia] getTopLayer] }
+      default { continue }
+    }
+    if {[$layer getType] eq "ROUTING"} {
+      set top [expr {max($top, [$layer getRoutingLevel])}]
+    }
+  }
+  return $top
+}
+
 # --------------------------------------------------------------
 # Inputs
 # --------------------------------------------------------------
@@ -285,7 +305,13 @@ proc run_checks {} {
   # free, as utilization is, so the keep-out ring around each macro
   # counts as free. The share of the rows alone is shown beside it.
   set row_boxes [lmap row $rows {box_of [$row getBBox]}]
-  set cell_boxes [lmap cell $cells {box_of [$cell getBBox]}]
+  # Fillers and decaps of a routed database take the free sites and are
+  # no logic, so the density counts the cells that a placed database has
+  set cell_boxes {}
+  foreach cell $cells {
+    if {[regexp {^(FILLER|DECAP)} [[$cell getMaster] getName]]} continue
+    lappend cell_boxes [box_of [$cell getBBox]]
+  }
   set macro_boxes [lmap inst $macros {box_of [$inst getBBox]}]
   say ""
   say [format "%-5s %-34s %9s %9s %8s %8s" "" "region" "cells um2" "free um2" "density" "of rows"]
@@ -382,12 +408,8 @@ proc run_checks {} {
     }
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-      set layer [$shape getTechLayer]
-      if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_level} {
-        lappend high_signal [$net getName]
-        break
-      }
+    if {[wire_top_level $wire] > $top_level} {
+      lappend high_signal [$net getName]
     }
   }
   verdict [expr {![llength $high_signal]}] "signal wires at or below $top_signal_layer" "[llength $high_signal] nets above"
