@@ -145,8 +145,10 @@ dict for {name keys} $port_loads {
     $iterm connect $output
     incr moved_loads
   }
-  # The port net has its 1.0 pins again and keeps its 1.0 wire
-  dict unset touched $name
+  # The port net has its 1.0 pins again, but incremental global
+  # routing drops the wire of every net edited while it records, so it
+  # is routed again as well
+  touch $net
   touch $output
   utl::info FLW 975 "[llength $fresh] patch loads of port net $name moved to [$output getName] behind [$buffer getName]"
 }

@@ -186,10 +186,15 @@ load_ff = 5.0
 # Bounds of the ECO, from the patch's size
 # --------------------------------------------------------------
 
-# The patch adds 1,348 cells and removes 482, and 2,020 nets lose their
-# wires (run 12). The cell bounds leave 10% for the timing repair's
-# buffers and delay cells, the net bound 20% for the held nets that the
-# router releases and the nets of swapped cells; no start cell may move.
+# The patch adds 1,348 cells and removes 482; 2,049 nets lose their
+# wires and the 482 nets of the removed cells go (run 13). Run 12's
+# figure, 2,786, lay above its 2,349 routed nets by about its 482
+# removed ones, so the bound counts removed nets as rerouted, which
+# the run 12 bound of 2,420 did not. The cell bounds leave 10% for the timing
+# repair's buffers and delay cells; the net bound is the patch's
+# routed and removed nets plus 20% of the routed ones for the held
+# nets that the router releases and the repair's nets. No start cell
+# may move.
 [[goal]]
 figure = "cells_added"
 max    = 1480
@@ -204,4 +209,4 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 2420
+max    = 2941
