@@ -204,8 +204,8 @@ The findings are listed below.
        Only new cells are legalized, so no start cell moves. Setup is
        repaired by same-footprint swaps first. Goals bound the cells
        added, removed and moved and the nets routed again.
-     - the 1.1 sign-off run (run 12): frozen passes, cells moved 0;
-       goals fail on the rerouted-net bound (open)
+     - the 1.1 sign-off run (run 13): frozen passes, cells moved 0,
+       goals pass (1,394 added, 482 removed, 2,908 nets rerouted)
    * - E2
      - The release 1.0 registers run and the configuration unit bench
        write and read 0x040 expecting ERROR. On the patched design both
@@ -223,7 +223,8 @@ The findings are listed below.
      - serious
      - The 1.1 configuration names its own design file, which lists the
        patched copy's RTL, bench and cases.
-     - the 1.1 sign-off run (run 12), rtl and bench checks, both passing
+     - the 1.1 sign-off runs (runs 12 and 13), rtl and bench checks,
+       passing in both
    * - E4
      - The cell-adding ECO had never routed to the end. Run 8's trial
        stopped in the router's first pass, and the floor cuts many more
@@ -232,7 +233,10 @@ The findings are listed below.
      - The ECO routes only the nets whose pins changed, in a session of
        their own with every other net held, and the insertion trial is
        routed to the end first, with markers, memory and time recorded.
-     - the insertion trial's run record
+       Held nets whose wires come within a pitch of a new cell's shapes
+       are routed too, since the held router judges no such conflict.
+     - the insertion trial's run record (run 9); the ECO's routing to 0
+       markers and the sign-off routing and lvs checks passing (run 13)
    * - E5
      - With the compare one stage later, the flag flip-flop would be a
        detector register. Hung on the configuration gate, which clocks
@@ -245,7 +249,8 @@ The findings are listed below.
        clocked by the detector gate, which is open while a root starts and
        runs, and the 64 floor registers by the
        configuration gate, which they are written through. Each new
-       flip-flop takes the nearest leaf of its own gate's tree and joins a
-       chain of that branch.
+       flip-flop takes the nearest leaf of its own gate's tree that has
+       fewer than eight new ones, starts at that leaf's driver when it lies
+       more than 8 um away, and joins a chain of that branch.
      - floor cases in the basic, registers and resets runs with the format
        running; scan shift through every chain of the ECO database

@@ -47,8 +47,10 @@ without change.
 The constraints of release 1.1 give the path from the floor registers into
 each detector's limit two cycles for setup, with hold at the launch edge,
 because FLOOR is static while its format runs. The top-level timing of the
-block's hand-off SDC carries that multicycle path. Release 1.1 is not yet
-signed off, and its hand-off views are not a release.
+block's hand-off SDC carries that multicycle path. Release 1.1 is signed
+off on run 13 (Terek-PRACH Release 1.1 Notes), and its hand-off views are
+written into ``build/handoff_eco/`` with the shift-mode Liberty views of
+section 10.
 
 
 2 Outline
@@ -292,7 +294,9 @@ row in the IFFT tail's twiddle multiplier where the rail runs 3.6 um past
 the last M5 strap into a macro halo. The flow's default activity puts
 264 uW on three cells there, against 4.0 uW under the workload, and the
 sign-off's analysis of the same database puts 1.3 mV on that node. The grid
-therefore needs no change there.
+therefore needs no change there. The same report gives 5.11% on VSS, on
+release 1.0 and 1.1 alike (run 13); that point was not located, and the
+sign-off's analysis gives 1.46% on the worst rail at the workload's power.
 
 The idle figure matters for the node's low-traffic energy budget. The
 block's root clock gates stop all units but the ingest front ends, the
@@ -434,8 +438,9 @@ no chip view can name the withdrawn shape.
 12 Limitations and open items
 =============================
 
-Run 8 passed every sign-off check, and ``signoff/pending`` is empty. The
-items below are limitations of the block and its views.
+Run 8 (release 1.0) and run 13 (release 1.1) passed every sign-off check,
+and ``signoff/pending`` is empty. The items below are limitations of the
+block and its views.
 
 =====================================  ==========================================================
 Item                                   State

@@ -14,6 +14,9 @@ second layout's slack after the isolation buffers and SLVT swaps, on its
 own extraction, and as DRC the router's markers; it built no GDS. Run 12
 gives the third layout's slack on the repair stage's own extraction, and
 as DRC the router's markers; its sign-off verdicts are in its record.
+Run 13 gives the fourth layout's slack on the repair stage's own
+extraction, the router's markers, and its area from the sign-off; its
+sign-off verdicts are in its record.
 
 ===  ==============================  ========  =========  ======  ========  =====  ==========  ==========================================
 Run  Stage reached                   WNS (ps)  TNS (ps)   Hold    Overflow  DRC    Area (um2)  Outcome
@@ -30,6 +33,7 @@ Run  Stage reached                   WNS (ps)  TNS (ps)   Hold    Overflow  DRC 
 10   release 1.1 ECO, routing        --        --         --      --        1      --          patch applied; routing not closed
 11   release 1.1 ECO, routed twice   -114.86   -1,869.2   -9.26   --        0      --          fold moved off the start path; repair open
 12   release 1.1 ECO, GDS, sign-off  +5.72     0.0        +6.52   --        0      --          timing met; lvs, routing, ports, clock slew
+13   release 1.1 ECO, GDS, sign-off  +9.99     0.0        +5.53   --        0      15,629      every check passes; 1.1 signed off
 ===  ==============================  ========  =========  ======  ========  =====  ==========  ==========================================
 
 The area of run 1 is before scan, that of run 2 after the scan swap, and
@@ -38,4 +42,6 @@ overwritten by the next run in the same folder before their areas were
 copied.
 
 runs/signoff.csv holds the figures that run 8's sign-off recorded
-(``--record``), against which later runs are compared.
+(``--record``) for ``prach`` and those that run 13's recorded for
+``prach-eco``, against which later runs are compared. prach_eco_routed.png
+is the flow's own drawing of run 13's routed ECO database.

@@ -24,8 +24,8 @@ SHORT_FLOOR at 0x044), made as a functional ECO on the 1.0 routed database
 that is to keep the 1.0 pins, outline and supply layers (Terek-PRACH
 Specification, section 11; runs/r10_floor_eco.rst,
 runs/r11_floor_eco_timing.rst and runs/r12_floor_eco_signoff.rst). Release
-1.1 is not signed off: its third layout meets timing and passes
-equivalence, and five sign-off items stay open (section Release 1.1).
+1.1 is signed off on its fourth layout, run 13 at commit e78ceba
+(release notes in doc/release-1.1.rst, tag `v1.1`; section Release 1.1).
 
 The picture is the flow's own drawing of run 8's routed database. The 1.0
 RTL is frozen and the outline fixed: die 262.224 x 165.510 um (43,400.7
@@ -71,31 +71,35 @@ hand-off gained its shift-mode Liberty views: `make signoff-base` from a
 clean checkout gave SIGNOFF PASS (29 passed, record 22 of 22 within 2% of
 runs/signoff.csv) with every project check passing. `make signoff-base` ran again
 on the build folder of run 12 at commit cf427a1 and gave SIGNOFF PASS (29
-passed, record 22 of 22) with every project check passing. The floor's
+passed, record 22 of 22) with every project check passing, and once more in
+run 13, on a build folder that started empty, at commit 939f5c9 (29 passed,
+record 22 of 22, every project check passing). The floor's
 constraint file, which the mode files read from commit f26759b on, adds
 nothing to the 1.0 netlist, which has no floor registers; the timing group
 (`--only sdc,exceptions,constrained,slack`) passes on 1.0 with it.
 
 ## Release 1.1
 
-Release 1.1 is not signed off. Its third layout (run 12, commits f26759b
-and 16394cf) meets setup and hold at every corner and mode, passes
-equivalence against the patched synthesized netlist, and fails five
-sign-off items, each listed in `signoff/pending` with its figure and cause. What
-stands, with the run that gave it:
+Release 1.1 is signed off. Its fourth layout (run 13, ECO stages from
+commit 939f5c9 with the port-net fix of commit e78ceba, sign-off at
+e78ceba) passes every check of `signoff/prach_eco.toml` and every project
+check on the ECO database, and `signoff run signoff/prach_eco.toml
+--release` on it gives SIGNOFF PASS (30 passed, record 23 of 23). What stands, with the run that gave it:
 
 | Item | State |
 |---|---|
 | Function | floor per format in the specification, interface description, model, cases and bench (floor cases in the basic, registers and resets runs) |
-| Patched copy, design and bench | `signoff run signoff/prach_eco.toml` on run 12: design 14 of 14, bench 16 of 16, coverage 3 of 3; with the floor case's quiet occasions mutants 2 of 2 (all 90.0%, control 100.0%, no survivor in the new logic); `make test-eco-fold-assert` and `make test-eco-floor-probe` show the fold assertion and the floor probe failing on planted copies |
-| RTL | the limit takes FLOOR - 1 two cycles after the start when FLOOR > T, so the 1.0 window tests stand (Specification, section 11.2); two earlier layouts missed setup by 840 ps (start-cycle fold) and 117.9 ps (floor flag and equality term), run 11 and run 12 |
-| Patch | run 12: 111 of 29,162 endpoints differ, proved by ABC; 1,348 cells added (74 flip-flops), 482 removed, 2,020 nets to route |
+| Patched copy, design and bench | design 14 of 14, bench 16 of 16, coverage 3 of 3, mutants (all 90.0%, control 100.0%) in the run 13 sign-off; `make test-eco-fold-assert` and `make test-eco-floor-probe` show the fold assertion and the floor probe failing on planted copies |
+| RTL | the limit takes FLOOR - 1 two cycles after the start when FLOOR > T, so the 1.0 window tests stand (Specification, section 11.2); two earlier layouts missed setup by 840 ps and 117.9 ps (runs 11 and 12) |
+| Patch | 111 of 29,162 endpoints differ, proved by ABC; 1,348 cells added (74 flip-flops), 482 removed, 2,049 nets to route (run 13) |
 | Insertion trial (review case E4) | 57 buffers routed to 0 markers, sign-off routing check passes, 0 untouched wires changed (run 9) |
-| ECO routing | 2,020 nets and 233 released nets routed in three rounds to 0 markers of the flow's router (73 min, 15.0 GB peak, 8 threads, run 12); the sign-off routing check finds 240 (row below) |
-| Timing repair | 21 isolation buffers, 45 SLVT swaps, 23 buffers on patch nets, 6 delay cells, 90 nets routed again; two setup cycles from the floor registers into the limit (`constraints/prach_floor.sdc`, checked by the floor probe); sign-off slack passes (run 12) |
-| Sign-off of 1.1 | `signoff run signoff/prach_eco.toml` on run 12: SIGNOFF FAIL, 23 passed (slack, equiv, rtl, gatesim, design, bench, coverage, mutants, drc, ir, power among them); routing (240 markers on M2) and lvs (60 shorts) fail where held 1.0 wires cross new cells, electrical on 19 ports without a buffer, clocks on the floor registers' 114.9 ps clock slew, goals on 2,786 rerouted nets against a bound of 2,420; frozen failed on its exception list and passes after the fix (commit 16394cf) |
-| Project checks on the ECO database | check-shape, check-cells, check-clocks, check-scan, check-reset-x, check-idle-power and check-read-latency: pass (idle 10.5%, SLVT 7.4%, 48 chains with 13,427 flip-flops); check-floorplan fails, as it counts filler cells into the density and stops on a routed database (it was written for the placed database) |
-| Hand-off views | `make handoff FLOW_VARIANT=eco11 HANDOFF_DIR=build/handoff_eco` writes 14 views and its check passes (run 12); they are not a release, since 1.1 is not signed off |
+| ECO routing | 2,049 nets and 341 released nets (150 of them held wires within a pitch of a new cell) routed in three rounds to 0 markers, 55 min, 15.6 GB peak, 8 threads; sign-off routing and lvs pass (run 13) |
+| Timing repair | 16 isolation buffers, 75 SLVT swaps, 30 buffers on patch nets, no delay cell, 83 nets routed again; setup +9.99 ps (SS, func), hold +6.8 ps (FF) in the sign-off (run 13) |
+| Sign-off of 1.1 | `make signoff-eco SIGNOFF_ARGS=--record`: every check passed, FAIL only on run 12's five pending rows, then removed; `--release`: SIGNOFF PASS, 30 passed; cells added 1,394 (bound 1,480), removed 482 (530), moved 0, nets rerouted 2,908 (2,941) (run 13) |
+| Project checks on the ECO database | all eight pass (idle 10.6%, SLVT 7.4%, 48 chains with 13,427 flip-flops); check-floorplan passes after its fix for routed databases (run 13, section 5) |
+| Hand-off views | `make handoff FLOW_VARIANT=eco11 HANDOFF_DIR=build/handoff_eco` writes 14 views, shift-mode Liberty included, and its check passes (run 13) |
+
+Runs 10 to 12 record the three earlier layouts and their misses.
 
 ## Use
 
@@ -176,17 +180,22 @@ whole layout flat.
 
 ## Open items
 
-Nothing is open in `signoff/pending` for release 1.0. Release 1.1 is not
-signed off: the rows of `prach-eco` in `signoff/pending` give each open
-item with its figure and cause (section Release 1.1), and release 1.1 has
-no release run, release notes or tag. What is left as a limitation:
+Nothing is open in `signoff/pending` for release 1.0 or release 1.1.
+What is left as a limitation:
 
 - The macro Liberty views are typical only, derated by 10% at each corner,
   so every figure through a macro is an estimate.
+- Release 1.1 was signed off from its separate make targets on one build
+  folder (run 13); `make signoff` as one command on an empty build folder
+  was not run for it.
+- In 1.1, shift-mode setup at the slow corner is +25.9 ps against +96.5 ps
+  in 1.0, and wire length grew by 43,677 um (6.7%) on M3 to M7; neither was
+  traced to its paths or nets (run 13).
 - The ECO's routing holds every other net fixed and releases the held
   nets that block a new pin; each round is a scratch session with a
   pin-access step of 2 to 5 minutes (run 11).
 - The flow's own final report gives a vectorless static drop of 4.00% on
   VDD. It is an artefact of that analysis, not a weak spot of the grid: the
   sign-off's analysis puts 1.3 mV on the same node (doc/integration.rst,
-  section 7.2).
+  section 7.2). The same report gives 5.11% on VSS on both releases (run
+  13); that point was not located.
