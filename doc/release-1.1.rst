@@ -46,8 +46,8 @@ The 1.0 RTL, flow and database stay as they are: make applies the two
 patches to a copy (``make eco-tree``), synthesizes the copy with the 1.0
 settings and applies the functional patch, found register by register, to
 a copy of the 1.0 routed database. The hand-off views are built from the
-checkout and are not committed; the manifest gives commit e78ceba with
-the size and SHA-256 of each view.
+checkout and are not committed; the manifest gives the commit of the
+checkout that wrote them, with the size and SHA-256 of each view.
 
 
 2 Sign-off
