@@ -46,8 +46,7 @@ all: place
 # Own checks and hand-off views
 include mk/checks.mk
 include mk/handoff.mk
-include mk/eco.mk
-include mk/eco_trial.mk
+include mk/copies.mk
 
 # --------------------------------------------------------------
 # Technology set-up
@@ -64,52 +63,47 @@ platform:
 # Flow stages
 # --------------------------------------------------------------
 
-synth: platform
-	$(STAMPS) check $(RESULTS)
-	$(ORFS) synth
+# A stage whose inputs and earlier stages are unchanged in content
+# leaves the flow's make alone, which would otherwise run the final
+# report again and write the final database anew.
+flow_stage = if $(STAMPS) done $(RESULTS) $(1); then exit 0; fi; \
+	$(STAMPS) check $(RESULTS); \
+	$(ORFS) $(1); \
 	$(STAMPS) record $(RESULTS)
+
+synth: platform
+	$(call flow_stage,synth)
 
 floorplan: synth
-	$(STAMPS) check $(RESULTS)
-	$(ORFS) floorplan
-	$(STAMPS) record $(RESULTS)
+	$(call flow_stage,floorplan)
 
 place: floorplan
-	$(STAMPS) check $(RESULTS)
-	$(ORFS) place
-	$(STAMPS) record $(RESULTS)
+	$(call flow_stage,place)
 
 cts: place
-	$(STAMPS) check $(RESULTS)
-	$(ORFS) cts
-	$(STAMPS) record $(RESULTS)
+	$(call flow_stage,cts)
 
 grt: cts
-	$(STAMPS) check $(RESULTS)
-	$(ORFS) grt
-	$(STAMPS) record $(RESULTS)
+	$(call flow_stage,grt)
 
 route: grt
-	$(STAMPS) check $(RESULTS)
-	$(ORFS) route
-	$(STAMPS) record $(RESULTS)
+	$(call flow_stage,route)
 
 # The timing ECO reads the routed database before the final stage's copy
 # of it and writes that copy anew. Its parasitics come from a session of
 # their own, since extraction drops the router's patches.
 eco: route
-	$(STAMPS) check $(RESULTS)
-	@if [ ! -f $(RESULTS)/5_4_eco.odb ]; then \
+	if $(STAMPS) done $(RESULTS) eco; then exit 0; fi; \
+	$(STAMPS) check $(RESULTS); \
+	if [ ! -f $(RESULTS)/5_4_eco.odb ]; then \
 	  $(ORFS) run RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LOG_NAME_STEM=5_4_eco_extract && \
 	  $(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco; \
-	fi
-	test -f $(RESULTS)/5_4_eco.odb
+	fi; \
+	test -f $(RESULTS)/5_4_eco.odb; \
 	$(STAMPS) record $(RESULTS)
 
 finish: eco
-	$(STAMPS) check $(RESULTS)
-	$(ORFS) finish
-	$(STAMPS) record $(RESULTS)
+	$(call flow_stage,finish)
 
 clean-flow:
 	rm -rf $(FLOW_WORK)/results/asap7/prach/$(FLOW_VARIANT) $(FLOW_WORK)/logs/asap7/prach/$(FLOW_VARIANT) \
@@ -126,7 +120,7 @@ OUTLINE_RPT ?= $(REPORTS)/2_0_outline.rpt
 check-floorplan:
 	PRACH_ODB="$(PLACED_ODB)" \
 	PRACH_OUTLINE="$(OUTLINE_RPT)" \
-	PRACH_REPORT="$(REPORTS)/check_floorplan.rpt" \
+	PRACH_REPORT="$(REPORTS)/check_floorplan_$(GRADE).rpt" \
 	PRACH_SETTINGS="$$($(ORFS) print-MAX_ROUTING_LAYER print-MIN_ROUTING_LAYER print-IO_PLACER_H print-IO_PLACER_V)" \
 	openroad -exit -no_init -threads 2 scripts/check_floorplan.tcl
 
@@ -155,7 +149,7 @@ test-check-floorplan:
 # Model, cases and unit benches
 # --------------------------------------------------------------
 
-.PHONY: test-model test-cases test-unit picture picture-routed report-risks signoff signoff-base signoff-function signoff-early \
+.PHONY: test-model test-cases test-unit picture picture-routed report-risks report-units signoff signoff-grade signoff-function signoff-early \
         ci ci-function ci-flow
 
 SIGNOFF      := signoff
@@ -181,55 +175,79 @@ test-unit:
 # Sign-off runs
 # --------------------------------------------------------------
 
+# The function at the 1.0625 GHz grade. The 1.2 GHz grade runs the
+# same RTL and bench; its lock is compared here and its bench runs in
+# its sign-off.
 signoff-function:
 	$(SIGNOFF) run signoff/prach.toml --only lock,design,bench,coverage,mutants \
 	  --out $(BUILD)/signoff/function -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/prach_1200.toml --only lock --out $(BUILD)/signoff/function_1200
 
-# The whole sign-off: the flow to GDS, the hand-off views, the sign-off
-# command and the project's own checks. The command runs beside the
-# checks, every check runs even after a failure, and the target fails
-# if any of them did.
+# The whole sign-off: one layout to GDS and its hand-off views, then
+# both grades side by side, each with the sign-off command and the
+# project's own checks at its clock. Every check runs even after a
+# failure, and the target fails if any of them did.
+GRADES     := prach prach_1200
 OWN_CHECKS := check-shape check-floorplan check-cells check-clocks check-scan check-reset-x check-idle-power \
-              check-read-latency
+              check-read-latency check-copies
 
-# Release 1.0 first, then the 1.1 ECO on its database
-signoff:
-	status=0; \
-	$(MAKE) signoff-base || status=1; \
-	$(MAKE) signoff-eco || status=1; \
-	exit $$status
-
-signoff-base: finish
+signoff: finish
 	$(MAKE) handoff
 	$(MAKE) picture-routed
 	$(MAKE) report-risks
 	mkdir -p $(BUILD)/signoff
+	status=0; pids=; \
+	for grade in $(GRADES); do \
+	  $(MAKE) --no-print-directory signoff-grade GRADE=$$grade > $(BUILD)/signoff/$$grade.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for grade in $(GRADES); do cat $(BUILD)/signoff/$$grade.log; done; \
+	exit $$status
+
+# One grade on the final database, which it only reads
+signoff-grade:
+	test -f $(RESULTS)/6_final.odb
+	mkdir -p $(BUILD)/signoff/$(GRADE)-checks
 	status=0; \
-	$(SIGNOFF) run signoff/prach.toml --out $(BUILD)/signoff/full -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
-	  > $(BUILD)/signoff/full.log 2>&1 & run=$$!; \
+	$(SIGNOFF) run signoff/$(GRADE).toml --out $(BUILD)/signoff/$(GRADE) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
+	  > $(BUILD)/signoff/$(GRADE)-run.log 2>&1 & run=$$!; \
 	for check in $(OWN_CHECKS); do \
-	  if $(MAKE) $$check > $(BUILD)/signoff/$$check.log 2>&1; then \
-	    echo "signoff: $$check passed"; \
+	  if $(MAKE) --no-print-directory $$check GRADE=$(GRADE) > $(BUILD)/signoff/$(GRADE)-checks/$$check.log 2>&1; then \
+	    echo "signoff $(GRADE): $$check passed"; \
 	  else \
-	    echo "signoff: $$check FAILED, see $(BUILD)/signoff/$$check.log"; status=1; \
+	    echo "signoff $(GRADE): $$check FAILED, see $(BUILD)/signoff/$(GRADE)-checks/$$check.log"; status=1; \
 	  fi; \
 	done; \
 	wait $$run || status=1; \
-	cat $(BUILD)/signoff/full.log; \
+	cat $(BUILD)/signoff/$(GRADE)-run.log; \
 	exit $$status
 
 signoff-early: place
-	$(SIGNOFF) run signoff/prach.toml --early $(RESULTS)/3_place.odb \
-	  --out $(BUILD)/signoff/early -j $(SIGNOFF_JOBS)
+	for grade in $(GRADES); do \
+	  $(SIGNOFF) run signoff/$$grade.toml --early $(RESULTS)/3_place.odb \
+	    --out $(BUILD)/signoff/early-$$grade -j $(SIGNOFF_JOBS); \
+	done
 
 # The requirements' known risks on the final database: bin-buffer and
-# delay-line macro paths and the root gates' enables, slow corner
+# delay-line macro paths and the root gates' enables, slow corner, at
+# each grade's clock
 report-risks: finish
-	RISKS_ODB=$(RESULTS)/6_final.odb RISKS_SPEF=$(RESULTS)/6_final.spef \
-	RISKS_LIBS="$$($(ORFS) print-SLOW_LIB_FILES)" RISKS_SDC=constraints/prach_func.sdc \
-	RISKS_SET_RC=$(PLATFORM_DIR)/setRC.tcl \
-	  openroad -exit -no_init -no_splash -threads 2 scripts/report_risks.tcl > $(REPORTS)/risks.rpt
-	cat $(REPORTS)/risks.rpt
+	for grade in $(GRADES); do \
+	  RISKS_ODB=$(RESULTS)/6_final.odb RISKS_SPEF=$(RESULTS)/6_final.spef \
+	  RISKS_LIBS="$$($(ORFS) print-SLOW_LIB_FILES)" RISKS_SDC=constraints/$${grade}_func.sdc \
+	  RISKS_SET_RC=$(PLATFORM_DIR)/setRC.tcl \
+	    openroad -exit -no_init -no_splash -threads 2 scripts/report_risks.tcl > $(REPORTS)/risks_$$grade.rpt; \
+	  cat $(REPORTS)/risks_$$grade.rpt; \
+	done
+
+# Failing setup endpoints by unit on the placed database, in the
+# flow's constraints
+UNITS_ODB ?= $(RESULTS)/3_place.odb
+
+report-units:
+	UNITS_ODB=$(UNITS_ODB) UNITS_SDC=$(FLOW_SDC) UNITS_LIBS="$$($(ORFS) print-SLOW_LIB_FILES)" \
+	UNITS_SET_RC=$(PLATFORM_DIR)/setRC.tcl UNITS_REPORT=$(REPORTS)/units.rpt \
+	  openroad -exit -no_init -no_splash -threads 4 scripts/report_units.tcl
 
 # --------------------------------------------------------------
 # Layout picture
@@ -250,8 +268,9 @@ picture-routed: finish
 # Continuous integration
 # --------------------------------------------------------------
 
-# The functional checks and the flow through placement run side by
-# side; the early sign-off and the floorplan check need the placement.
+# The functional checks and the flow through placement at 833 ps run
+# side by side; the early sign-off of both grades, the floorplan and
+# scan chain check and the register copy check need the flow's results.
 # The flow's metric reports took 9 of its 26 minutes to a placed
 # database and are left out here; the design it builds is the same.
 ci: platform
@@ -259,12 +278,13 @@ ci: platform
 	$(MAKE) signoff-early
 	$(MAKE) check-floorplan
 	$(MAKE) check-shape
+	$(MAKE) check-copies
+	$(MAKE) test-check-copies
 
 ci-function: test-model test-cases test-check-shape test-check-floorplan check-reset-x test-check-reset-x \
-             test-handoff-views
+             test-handoff-views test-compare-lef
 	$(MAKE) test-unit
 	$(MAKE) signoff-function
-	$(MAKE) ci-eco
 
 ci-flow:
 	$(MAKE) place ORFS_ARGS="NUM_CORES=8 SKIP_REPORT_METRICS=1"

@@ -1,12 +1,13 @@
 # ==============================================================
-# prach_floor.sdc  Detection floor exceptions of release 1.1
+# prach_floor.sdc  Detection floor exceptions
 # ==============================================================
 
 # FLOOR is written only while its format is disabled and idle, and a
 # root's limit takes FLOOR - 1 two cycles after the root starts, so the
 # decrement into the limit has two cycles. The bench's floor probe
 # checks that FLOOR holds its value from the start through the fold.
-# The 1.0 netlist has no floor registers and gets no exception.
+# The flow's own file names no register, so the flow times this path
+# in one cycle.
 foreach format {long short} {
   set floor_registers [get_cells -quiet registers.${format}_floor*]
   if {![llength $floor_registers]} continue

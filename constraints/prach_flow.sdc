@@ -3,21 +3,28 @@
 # ==============================================================
 
 # Times in ps, capacitance in fF. Read alone, this is the flow's set:
-# functional clocks with scan_en free, so that the clock gates pass
-# their clock and shift paths behind them get hold repair. The sign-off
-# files set prach_mode first: func holds scan_en at 0, shift runs both
-# clocks at the 10,000 ps shift period with 3,000 ps on every port.
+# functional clocks of the 1.2 GHz grade with scan_en free, so that the
+# clock gates pass their clock and shift paths behind them get hold
+# repair. The sign-off files set prach_mode and prach_period first:
+# func holds scan_en at 0, shift runs both clocks at the 10,000 ps
+# shift period with 3,000 ps on every port, and prach_period is the
+# grade's functional core period (941 ps at 1.0625 GHz, 833 ps at
+# 1.2 GHz). Every bound that follows the core period is set from it.
 # The flow replaces every flip-flop by its scan twin after reading this
 # file, so no exception names a register.
 if {![info exists prach_mode]} {
   set prach_mode flow
+}
+# One layout serves both grades and closes at the faster one.
+if {![info exists prach_period]} {
+  set prach_period 833
 }
 
 # --------------------------------------------------------------
 # Clocks
 # --------------------------------------------------------------
 
-set clk_period  941
+set clk_period  $prach_period
 set hclk_period 4000
 if {$prach_mode eq "shift"} {
   set clk_period  10000
@@ -65,8 +72,10 @@ source /opt/signoff/sdc.tcl
 set core   [at_mean_arrival clk]
 set fabric [at_mean_arrival hclk]
 
-set ingest_budget 376
-set report_budget 423
+# 40% and 45% of the core period: 376 and 423 ps at 941 ps, 333 and
+# 375 ps at 833 ps
+set ingest_budget [expr {round(0.40 * $prach_period)}]
+set report_budget [expr {round(0.45 * $prach_period)}]
 set ahb_budget    2000
 set scan_budget   3000
 if {$prach_mode eq "shift"} {
@@ -142,10 +151,10 @@ foreach port [get_ports {scan_out[*]}] {
 }
 
 # Scan ports change only in shift, whose period is 10,000 ps. At the
-# functional clocks ten core cycles (9,410 ps) keep them no looser than
-# shift. The bound also replaces the crossing bound below on scan paths
+# functional clocks ten core cycles (9,410 ps at 941 ps, 8,330 ps at
+# 833 ps) keep them no looser than shift. The bound also replaces the crossing bound below on scan paths
 # that start against one clock and end on the other.
-set scan_bound [expr {$prach_mode eq "shift" ? 10000 : 9410}]
+set scan_bound [expr {$prach_mode eq "shift" ? 10000 : 10 * $prach_period}]
 set_max_delay -ignore_clock_latency $scan_bound -from [get_ports {scan_en scan_in[*]}]
 set_max_delay -ignore_clock_latency $scan_bound -to   [get_ports {scan_out[*]}]
 
@@ -157,7 +166,7 @@ set_max_delay -ignore_clock_latency $scan_bound -to   [get_ports {scan_out[*]}]
 # first stage must see it within one functional core cycle. The zero
 # input delay only lets the bound start at the pin.
 set_input_delay -clock clk 0 [get_ports rst_n]
-set_max_delay -ignore_clock_latency 941 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency $prach_period -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # --------------------------------------------------------------
@@ -170,9 +179,9 @@ set_false_path -hold -from [get_ports rst_n]
 # mode, so the data settle before the handshake that qualifies them,
 # and has no hold check, because the clocks have no phase relation.
 # Port paths to the other clock are only the scan paths bounded above.
-set_max_delay -ignore_clock_latency 941 -from [get_clocks clk]  -to [get_clocks hclk]
-set_max_delay -ignore_clock_latency 941 -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $prach_period -from [get_clocks clk]  -to [get_clocks hclk]
+set_max_delay -ignore_clock_latency $prach_period -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk]  -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
-unset prach_mode
+unset prach_mode prach_period

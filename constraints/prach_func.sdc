@@ -1,10 +1,11 @@
 # ==============================================================
-# prach_func.sdc  Functional mode for sign-off
+# prach_func.sdc  Functional mode of the 1.0625 GHz grade
 # ==============================================================
 
-# Functional clocks and port budgets, with scan_en held at 0
-set prach_mode func
+# Functional clocks and port budgets at 941 ps, with scan_en held at 0
+set prach_mode   func
+set prach_period 941
 source [file join [file dirname [info script]] prach_flow.sdc]
 
-# Release 1.1 floor exceptions
+# Detection floor exceptions
 source [file join [file dirname [info script]] prach_floor.sdc]

@@ -121,8 +121,14 @@ Bits       Field       Detection (type 0)              End of occasion         E
 
 Type 3 is never sent. PI, TA, P and M are defined in the Terek-PRACH
 Specification, section 5. PI = slot NWIN + v fits 8 bits, because a format
-is enabled only with LIST_LEN NWIN at most 256 (section 3.3). The number of
-detections counts all roots of the occasion.
+is enabled only with LIST_LEN NWIN at most 256 (section 3.3).
+
+A window of a root is detected, and sends a detection record, when its
+maximum P is greater than the threshold T of the Terek-PRACH Specification,
+section 5.7, and at least the format's FLOOR (section 3.3). A window that
+fails either test sends no record. FLOOR at 0, its reset value, adds no
+condition. The number of detections in the end record counts the detection
+records sent for all roots of the occasion.
 
 The occasion number is 8 bits per format, starts at 0 after a core reset,
 and wraps. Every occasion received, ending at its ``in_x_last`` beat, takes
@@ -182,6 +188,8 @@ Offset         Name                Domain  Access       Reset
 0x034          SHORT_NWIN          clk     RW           0x00000000
 0x038          SHORT_THR           clk     RW           0x00000000
 0x03C          SHORT_LIST_LEN      clk     RW           0x00000000
+0x040          LONG_FLOOR          clk     RW           0x00000000
+0x044          SHORT_FLOOR         clk     RW           0x00000000
 0x100 + 4i     LONG_ROOT[i]        clk     RW           0x00000000
 0x200 + 4i     SHORT_ROOT[i]       clk     RW           0x00000000
 =============  ==================  ======  ===========  ===========
@@ -223,6 +231,9 @@ SHORT_NCS          [8:0]    NCS              RW      2 to 69
 SHORT_NWIN         [6:0]    NWIN             RW      1 to 64
 SHORT_THR          [7:0]    THR              RW      0 to 255, in sixteenths of the mean
 SHORT_LIST_LEN     [4:0]    LEN              RW      1 to 16
+LONG_FLOOR         [31:0]   FLOOR            RW      smallest window maximum P that is reported,
+                                                     0 to 2^32 - 1
+SHORT_FLOOR        [31:0]   FLOOR            RW      as LONG_FLOOR, for the short format
 LONG_ROOT[i]       [9:0]    ROOT             RW      1 to 838
 LONG_ROOT[i]       [25:16]  INVERSE          RO      ROOT^-1 mod 839, written with ROOT
 SHORT_ROOT[i]      [7:0]    ROOT             RW      1 to 138
@@ -230,7 +241,8 @@ SHORT_ROOT[i]      [23:16]  INVERSE          RO      ROOT^-1 mod 139, written wi
 =================  =======  ===============  ======  ==============================================
 
 A value written to NCS, NWIN, THR, LIST_LEN or ROOT is the whole 32-bit
-word, so a set bit above the field makes it out of range. STATUS reads
+word, so a set bit above the field makes it out of range. FLOOR takes the
+whole word, and no value of it is out of range. STATUS reads
 CORE_RESET_SEEN as 0 after an AHB reset while the core is out of reset, and
 a read in the cycle after a STATUS write sees the written value.
 
@@ -262,8 +274,8 @@ No  Transfer                                                                    
 2   a size other than a word, or an address that is not word-aligned            at once
 3   any core register while STATUS.CORE_RESET is 1                              at once
 4   a write of an out-of-range value                                            after the handshake
-5   a write to a format's NCS, NWIN, THR, LIST_LEN or ROOT registers while      after the handshake
-    that format is enabled or not idle
+5   a write to a format's NCS, NWIN, THR, FLOOR, LIST_LEN or ROOT registers     after the handshake
+    while that format is enabled or not idle
 6   a CTRL write that sets an enable bit while that format's configuration is   after the handshake
     invalid
 7   a core register whose handshake meets a core reset                          when the reset is
@@ -278,8 +290,8 @@ No  Transfer                                                                    
 -----------------
 
 After both resets, software waits for STATUS.CORE_RESET to read 0, clears
-STATUS.CORE_RESET_SEEN, writes each format's NCS, NWIN, THR, LIST_LEN and
-roots, and then writes CTRL with the enable bits and CONFIGURED. A ROOT
+STATUS.CORE_RESET_SEEN, writes each format's NCS, NWIN, THR, FLOOR, LIST_LEN
+and roots, and then writes CTRL with the enable bits and CONFIGURED. A ROOT
 write returns once the entry's inverse is stored, and the inverse can be read
 back in the INVERSE field. A format accepts beats once its enable has taken
 effect in the core, which is no later than the end of the CTRL write.
@@ -350,10 +362,11 @@ resource. Each gives the outcome, or states that the order is free.
        ends. AHB-Lite has one transfer in its data phase, so no other
        transfer, to this entry or any register, completes meanwhile, and the
        format cannot be enabled before the entry is complete.
-   * - A write to NCS, NWIN, THR or LIST_LEN during an occasion of that
-       format
-     - ERROR while the format is enabled or not idle. The other format's
-       registers may be written.
+   * - A write to NCS, NWIN, THR, FLOOR or LIST_LEN during an occasion of
+       that format
+     - ERROR while the format is enabled or not idle, and the register keeps
+       its value. The other format's registers may be written. FLOOR is
+       therefore the same for every window of an occasion.
    * - An enable set with an invalid configuration
      - ERROR, and CTRL keeps its old value.
    * - Disabling a format mid-traffic

@@ -25,10 +25,11 @@ and pads the frame with zeros to the IFFT length. A shared pipelined IFFT
 turns each frame into a correlation. An accumulator sums the power of the
 four antennas into a power-delay profile. A peak detector tests each
 cyclic-shift window of the finished profile against a threshold scaled from
-the profile's mean, and reports preamble index, timing advance and peak
-power on a 64-bit report port. Every occasion ends with an end record, so
-its last report exists even when nothing was detected. Root lists, cyclic
-shifts and thresholds are written over AHB-Lite on the fabric clock.
+the profile's mean and against an absolute detection floor, and reports
+preamble index, timing advance and peak power on a 64-bit report port.
+Every occasion ends with an end record, so its last report exists even when
+nothing was detected. Root lists, cyclic shifts, thresholds and floors are
+written over AHB-Lite on the fabric clock.
 
 The two formats differ in the figures below.
 
@@ -54,6 +55,9 @@ also put two accesses a cycle on the single-port short-profile macro and on
 the short bin buffer. Two lanes are therefore outside what the memory
 release allows.
 
+One layout is signed off at two speed grades, 1.0625 GHz and 1.2 GHz,
+which differ only in the core clock (section 2.1).
+
 
 2 Clocks, resets and modes
 ==========================
@@ -63,12 +67,26 @@ release allows.
 
 The block has two clocks, asynchronous to each other.
 
-=======  ========  ==========  ===================  ====================
-Clock    Period    Frequency   Domain               Entry
-=======  ========  ==========  ===================  ====================
-clk      0.941 ns  1.0625 GHz  core                 south edge, centre
-hclk     4.0 ns    250 MHz     AHB-Lite front end   south edge, centre
-=======  ========  ==========  ===================  ====================
+=======  ===================  ====================
+Clock    Domain               Entry
+=======  ===================  ====================
+clk      core                 south edge, centre
+hclk     AHB-Lite front end   south edge, centre
+=======  ===================  ====================
+
+The block comes in two speed grades. Both are signed off on the same
+routed database, in both modes, and differ only in the core clock. The
+clock figures of each grade are given below.
+
+=========================  ===================  ===================
+Figure                     1.0625 GHz grade     1.2 GHz grade
+=========================  ===================  ===================
+clk period                 0.941 ns             0.833 ns
+hclk period                4.0 ns (250 MHz)     4.0 ns (250 MHz)
+shift period, both clocks  10 ns                10 ns
+setup uncertainty          28 ps                28 ps
+hold uncertainty           8 ps                 8 ps
+=========================  ===================  ===================
 
 Six root clock gates sit at the centre of the die. Each is the kit's
 integrated clock gate behind the ``clock_gate`` wrapper, with ``scan_en`` on
@@ -110,8 +128,9 @@ ahb_hresetn   low     released on an hclk edge as AHB-Lite          synchronous 
 The gate-enable registers reset to 1, so the root gates are open while their
 domain is in reset and all gated flip-flops see the synchronous reset. The
 16-cycle minimum covers the synchronizer, the enable registers and the gates
-with margin. It also makes a core reset at least 15.1 ns wide, so the
-``hclk`` domain, sampling at 4 ns intervals, always sees it.
+with margin. It also makes a core reset at least 15.1 ns wide at
+1.0625 GHz and 13.3 ns at 1.2 GHz, so the ``hclk`` domain, sampling at 4 ns
+intervals, always sees it.
 
 A core reset alone clears the core registers, queues, buffer states and the
 configuration, and holds ``in_l_ready``, ``in_s_ready`` and ``rpt_valid``
@@ -126,14 +145,15 @@ cycle after each reset ends.
 2.3 Modes
 ---------
 
-The block is signed off in two modes.
+Each grade is signed off in two modes.
 
-=======  =================================  ====================================
-Mode     Clocks                             ``scan_en`` in the constraints
-=======  =================================  ====================================
-func     clk at 0.941 ns, hclk at 4.0 ns    held at 0 by case analysis
-shift    clk and hclk at 10 ns              left free
-=======  =================================  ====================================
+=======  ======================================  ====================================
+Mode     Clocks                                  ``scan_en`` in the constraints
+=======  ======================================  ====================================
+func     clk at the grade's period, hclk at      held at 0 by case analysis
+         4.0 ns
+shift    clk and hclk at 10 ns                   left free
+=======  ======================================  ====================================
 
 An integrated clock gate whose test enable is held at 1 passes no edge in the
 static timing tool. Holding ``scan_en`` at 1 in the shift mode would leave the
@@ -168,30 +188,30 @@ read data and error                    clk    hclk   held stable while done is h
 
 The units below are one module each, in data-flow order.
 
-=================  ==========================================  ====================================================
-Unit               Module                                      Function
-=================  ==========================================  ====================================================
-Ingest (x2)        ``ingest``                                  edge registers, beat count, bin-buffer write,
-                                                               occasion queue
-Bin buffers        ``bin_buffer_long``, ``bin_buffer_short``   8 and 4 macros, 128-bit words from two macros each
-Root generator     ``root_gen``                                reference sequence from a root and its modular
-(x2)                                                           inverse
-Correlator (x2)    ``correlator``                              bin read, antenna select, complex multiply,
-                                                               rounding, zero padding
-IFFT arbiter       ``ifft_arbiter``                            grants roots onto the IFFT tail
-IFFT               ``ifft_head``, ``ifft_tail``,               1,024-point radix-2^2 single-path delay feedback
-                   ``ifft_stage``, ``twiddle_rom``
-Accumulator        ``accumulator``                             power, four-antenna read-modify-write of the
-                                                               profile, profile sum
-Peak detector      ``peak_detector``                           threshold, window maxima, records, short window
-(x2)                                                           sets in two 64x64 macros
-Report FIFO        ``report_fifo``                             16 records, drives ``rpt_*``
-AHB-Lite           ``ahb_slave``, ``config_regs``              ``hclk`` front end, handshake into ``clk``, root
-                                                               lists with their inverses, settings
-Wrappers           ``sram_sp_256x64``, ``sram_rf_128x64``,     kit macros and cells
-                   ``sram_rf_64x64``, ``clock_gate``,
-                   ``sync_2ff``, ``reset_sync``
-=================  ==========================================  ====================================================
+===================  ==========================================  ====================================================
+Unit                 Module                                      Function
+===================  ==========================================  ====================================================
+Ingest (x2)          ``ingest``                                  edge registers, beat count, bin-buffer write,
+                                                                 occasion queue
+Bin buffers          ``bin_buffer_long``, ``bin_buffer_short``   8 and 4 macros, 128-bit words from two macros each
+Root generator (x2)  ``root_gen``                                reference sequence from a root and its modular
+                                                                 inverse
+Correlator (x2)      ``correlator``                              bin read, antenna select, complex multiply,
+                                                                 rounding, zero padding
+IFFT arbiter         ``ifft_arbiter``                            grants roots onto the IFFT tail
+IFFT                 ``ifft_head``, ``ifft_tail``,               1,024-point radix-2^2 single-path delay feedback
+                     ``ifft_stage``, ``twiddle_rom``
+Accumulator          ``accumulator``                             power, four-antenna read-modify-write of the
+                                                                 profile, profile sum
+Peak detector (x2)   ``peak_detector``                           threshold and floor, window maxima, records,
+                                                                 short window sets in two 64x64 macros
+Report FIFO          ``report_fifo``                             16 records, drives ``rpt_*``
+AHB-Lite             ``ahb_slave``, ``config_regs``              ``hclk`` front end, handshake into ``clk``, root
+                                                                 lists with their inverses, settings
+Wrappers             ``sram_sp_256x64``, ``sram_rf_128x64``,     kit macros and cells
+                     ``sram_rf_64x64``, ``clock_gate``,
+                     ``sync_2ff``, ``reset_sync``
+===================  ==========================================  ====================================================
 
 3.2 IFFT
 --------
@@ -325,7 +345,16 @@ The first four figures are counted from the design. The last was
 measured on the back-end unit testbench, from the last fourth-pass
 sample at the accumulator input to the end record on ``rpt_valid``. The
 window tests take one cycle each, so the step is one cycle shorter for each
-window fewer. The margin is 101 cycles.
+window fewer. The margin is 101 cycles. The detection floor adds no cycle,
+because it is folded into the limit before the first window test
+(section 3.6).
+
+The derivation follows the pipeline depths stated in this section, and
+changes with them. Every cycle that is added between the last beat and the
+end record, for the 1.2 GHz grade or any other reason, is taken from this
+margin, so at most 101 cycles can be added on the short-occasion path. The allowance comes from the derivation at
+NWIN = 64 and not from the bench figure below, which has fewer windows. A
+stage added to the floor compare would be one of these cycles.
 
 The latency run of the sign-off bench check measured 1,343 cycles
 (``FIGURE short_latency_cycles``) with NWIN = 8, which is the derivation
@@ -339,6 +368,33 @@ its profile sum are complete. It never reads the short-profile macro, so a
 following short occasion, which uses the other profile half and the other
 window set, cannot delay it. A root that is its own inverse (138) takes the
 same time, because its inverse is stored.
+
+3.6 Detection limit
+-------------------
+
+Each peak detector compares a window's maximum with one limit per root,
+which folds the threshold and the floor together (section 5.7). The limit
+is loaded with the finished profile's T in the cycle in which the root
+starts. The floor is folded in during the two cycles after the start, off
+the start path. In the first, FLOOR is compared with T in halves of 16
+bits. In the second, the limit takes FLOOR - 1 when FLOOR is greater. The
+first window test reads the limit four cycles after the start in the short
+detector and six in the long detector, so the fold adds no cycle. An
+assertion in each detector stops simulation if a window test reads the
+limit during the fold.
+
+FLOOR can be written only while its format is disabled and idle
+(Terek-PRACH Interface, section 3.4), so it is static while its format runs
+and the decrement has settled long before the limit takes it. The path from
+the floor registers into the limit therefore has two cycles for setup
+(section 8.4).
+
+The 64 floor flip-flops belong to the configuration registers, on the
+configuration gate, which passes a clock only for an access. The detectors
+read them as they read THR. The fold's five flip-flops in each detector
+(two sequencing flip-flops and three compare flags) are on the detector
+gate, which is open while a root starts and runs, so they cannot keep a
+stale value.
 
 
 4 Memories
@@ -625,7 +681,9 @@ For output point t of antenna a, the power and the profile are::
 -------------------------
 
 Each format has a cyclic shift Ncs, a window count NWIN (with
-NWIN Ncs <= N) and a threshold factor THR (8 bits, in sixteenths). The
+NWIN Ncs <= N), a threshold factor THR (8 bits, in sixteenths) and a
+detection floor FLOOR (32 bits). The registers that hold them and their
+access rules are given in the Terek-PRACH Interface, section 3. The
 threshold is T = (M THR) >> 4, from a 40-bit product compared in full width.
 
 Window membership and timing advance of point t are::
@@ -643,10 +701,26 @@ is below 16 Ncs, so it fits 13 bits. For a preamble with cyclic shift
 v Ncs and delay tau, the peak lies at t = (tau - v Ncs) Nfft / N mod Nfft.
 
 A window's maximum is the largest P over its points, and a tie goes to the
-lowest t. The window is detected when its maximum is greater than T. A
-detection reports the preamble index PI = slot NWIN + v (slot being the
-root's position in the list, from 0), the TA of the maximum's point and the
-maximum P.
+lowest t. The window is detected when its maximum is greater than T and at
+least FLOOR. A detection reports the preamble index PI = slot NWIN + v (slot
+being the root's position in the list, from 0), the TA of the maximum's
+point and the maximum P. A window that fails either test gives no record,
+and the end record counts only the records sent.
+
+The threshold is relative to the mean. In a quiet cell M is small, so noise
+peaks can pass it alone, and the floor sets an absolute level below which
+nothing is reported. FLOOR at 0, its reset value, adds no condition.
+
+The two tests are folded into one compare. When FLOOR is greater than T,
+P >= FLOOR implies P > T, and P >= FLOOR is P > FLOOR - 1, so each root has
+one limit::
+
+    limit = FLOOR - 1   when FLOOR > T
+    limit = T           otherwise
+    detected when P > limit
+
+FLOOR - 1 never wraps, because FLOOR is then at least 1. A T above 32 bits
+suppresses every window, whatever the floor.
 
 The long detector scans q = 1 to 1,023 and then q = 0, the order in which
 the windows are contiguous. Within a root the records therefore follow the
@@ -687,6 +761,12 @@ The RTL that reached placement timing (run 5) synthesizes to 106,962 cells
 and 13,353 flip-flops, with 14,443.8 um2 of standard cells after the scan
 flip-flops are swapped in. The growth over run 1 is the twiddle
 multipliers' operand registers and four-bit product slices (section 8).
+
+The detection floor adds 74 flip-flops, the 64 floor register bits and the
+fold's five flip-flops in each peak detector (section 3.6), so the RTL holds
+13,427 flip-flops. In the release 1.1 layout (run 13) the change added
+1,394 cells, its repair included, and removed 482, leaving 117,787 standard
+cells with 15,629.3 um2 of cell area.
 
 The cell count is set against the estimate below, in the estimate's groups.
 The measured figures by unit come from synthesis of each unit alone, with
@@ -853,24 +933,28 @@ M9     V          1.6          10.8        supply only, block pins
 ----------
 
 At the slow corner (SS, 0.63 V, 100 C) the core cycle leaves about 760 ps for
-logic. The derivation uses the kit's LVT flip-flop figures at 20 ps clock
-slew and assumes about 150 ps of clock path below the last common buffer.
+logic at 1.0625 GHz and about 660 ps at 1.2 GHz. The derivation below uses
+the kit's LVT flip-flop figures at 20 ps clock slew and assumes about 150 ps
+of clock path below the last common buffer.
 
-==============================================================  =======
-Item                                                            ps
-==============================================================  =======
-period                                                              941
-setup uncertainty                                                   -28
-flip-flop setup                                                     -20
-5% derate on the unshared clock branches (2 x 5% of 150 ps)         -15
-left for clock-to-output and logic, late-derated                    878
-divided by 1.05                                                     836
-clock-to-output                                                     -70
-left for logic                                                      766
-==============================================================  =======
+==============================================================  ==========  =======
+Item (ps)                                                       1.0625 GHz  1.2 GHz
+==============================================================  ==========  =======
+period                                                                 941      833
+setup uncertainty                                                      -28      -28
+flip-flop setup                                                        -20      -20
+5% derate on the unshared clock branches (2 x 5% of 150 ps)            -15      -15
+left for clock-to-output and logic, late-derated                       878      770
+divided by 1.05                                                        836      733
+clock-to-output                                                        -70      -70
+left for logic                                                         766      663
+==============================================================  ==========  =======
 
-At about 30 ps for a loaded LVT gate at the slow corner, this is about 25
-gate levels. The rules below follow.
+The flow closes the one layout at 833 ps, and each grade's sign-off times
+it at that grade's period. At about 30 ps for a loaded LVT gate at the slow
+corner, 941 ps gives about 25 gate levels. At 833 ps a stage is held to
+about 650 ps of logic, about 21 LVT gates, a little inside the derivation.
+The rules below follow.
 
 =====================  ===================================================
 Path                   Rule
@@ -885,10 +969,11 @@ crossing               synchronizer or handshake wrapper only
 =====================  ===================================================
 
 LVT is the main flavour for flip-flops and the clock tree. SLVT is at most
-32% of cells. Hold is checked at the slow and fast corners with 8 ps of
-uncertainty. Placed timing at the slow corner, with scan flip-flops, clock
-gates, derates and uncertainty in, must be within 5% of the period (47 ps)
-before routing starts.
+32% of cells. The flow's repair may use at most 20%, so that a later ECO
+has room within the 32%. Hold is checked at the slow and fast corners with
+8 ps of uncertainty, and is the same at both grades. Placed timing at the
+slow corner, with scan flip-flops, clock gates, derates and uncertainty in,
+must be within 42 ps (5% of 833 ps) before the clock tree is built.
 
 8.2 Macro paths
 ---------------
@@ -908,22 +993,39 @@ the correlator, so its chip enable and address pass a pair select and an
 address multiplexer, 4 to 5 gates, after the flip-flops of those units.
 Before placement these paths have about 600 ps of slack.
 
+The macro paths of the release 1.0 layout (run 8) had the setup slack below
+at 941 ps. The 1.2 GHz figures are those slacks less the 108 ps by which
+the period is shorter. They have not been timed at 833 ps, and like every
+macro path they rest on the typical-only macro view, so they are estimates.
+They leave room, so the logic paths set the 1.2 GHz grade.
+
+==============================================  ===============  ===============
+Path                                            941 ps (run 8)   833 ps, carried
+==============================================  ===============  ===============
+correlator's 128-bit read from two macros       +247 ps          about +139 ps
+delay-line macro outputs into the butterflies   +530 ps          about +422 ps
+root-gate enables in front of the SRAM reads    +433 ps          about +325 ps
+==============================================  ===============  ===============
+
 8.3 Ports
 ---------
 
 The port budgets are the outside's share of the cycle, counted from the mean
 clock arrival at the port registers. They apply in both directions, so ready
-signals are held to the same delay as the data they qualify.
+signals are held to the same delay as the data they qualify. The ingest and
+report budgets are 40% and 45% of the core period at both grades. The
+budgets of each grade are given below, with the time left in the block
+after setup uncertainty. ``rst_n`` is asynchronous and is bounded as in
+section 8.4.
 
-==========================  =====  ============  ===========================================
-Interface                   Mode   Budget        Left in the block after setup uncertainty
-==========================  =====  ============  ===========================================
-``in_l_*``, ``in_s_*``      func   376 ps        537 ps
-``rpt_*``                   func   423 ps        490 ps
-``ahb_*``                   func   2.0 ns        1.972 ns
-every port                  shift  3.0 ns        6.972 ns
-``rst_n``                   func   asynchronous  synchronized by ``reset_sync``
-==========================  =====  ============  ===========================================
+==========================  =====  ==========  ========  ==========  ========
+Interface                   Mode   1.0625 GHz  Left      1.2 GHz     Left
+==========================  =====  ==========  ========  ==========  ========
+``in_l_*``, ``in_s_*``      func   376 ps      537 ps    333 ps      472 ps
+``rpt_*``                   func   423 ps      490 ps    375 ps      430 ps
+``ahb_*``                   func   2.0 ns      1.972 ns  2.0 ns      1.972 ns
+every port                  shift  3.0 ns      6.972 ns  3.0 ns      6.972 ns
+==========================  =====  ==========  ========  ==========  ========
 
 All outputs come from flip-flops, and data inputs are registered at the
 edge. Three groups of inputs act in the cycle they arrive, because their
@@ -938,8 +1040,39 @@ handshakes need it.
   occasion state. Ready can then fall right after an occasion's last beat
   when no bin buffer or queue entry is free.
 
-The report and AHB paths keep over 400 ps after their budgets, and the
-ingest paths about 360 ps.
+At 1.0625 GHz the report and AHB paths keep over 400 ps after their
+budgets, and the ingest paths about 360 ps. At 1.2 GHz the time left in the
+block is 60 ps shorter on the report paths and 65 ps shorter on the ingest
+paths, so they keep over 340 ps and about 295 ps, and the AHB paths are
+unchanged.
+
+8.4 Exceptions
+--------------
+
+The timing exceptions are given below with their reasons. Every bound that
+follows the core period is set from the grade's period, and the crossing
+and core-reset bounds apply in both modes.
+
+=====================  ===================  ===================  ==========================================
+Path                   1.0625 GHz           1.2 GHz              Reason
+=====================  ===================  ===================  ==========================================
+crossings, both ways   max delay 941 ps,    max delay 833 ps,    each ends in a synchronizer's first stage
+                       no hold check        no hold check        or in a register loaded under a
+                                                                 synchronized request or acknowledge, and
+                                                                 the clocks have no phase relation
+``rst_n``              max delay 941 ps,    max delay 833 ps,    asynchronous, and the synchronizer's first
+                       no hold check        no hold check        stage must see it within one core cycle
+scan ports in func     max delay 9,410 ps   max delay 8,330 ps   ten core periods, no looser than the
+                                                                 10 ns of shift, the only mode in which
+                                                                 the scan ports change
+floor to limit         two cycles for       two cycles for       FLOOR is static while its format runs
+                       setup, hold at the   setup, hold at the   (section 3.6), and the 32-bit decrement
+                       launch edge          launch edge          is a borrow chain of about 820 ps at the
+                                                                 slow corner
+=====================  ===================  ===================  ==========================================
+
+The flow's constraints name no register, so the flow times the floor path
+in one cycle, and only sign-off applies the two-cycle exception.
 
 
 9 Power
@@ -954,13 +1087,29 @@ configuration registers are clocked only for an access. The ratio is taken
 from the idle and sustained windows of the workload run.
 
 The static drop must be at most 2.5% on each rail (17.5 mV at the typical
-corner's 0.70 V), with 2.0 mW for each 256x64 macro and 1.2 mW for each 1R1W
-macro at full access rate, 42.4 mW for the 24 macros. Standard-cell power
-comes from the workload's activity on the final netlist. This limit is the
-block's own share of the chip's drop.
+corner's 0.70 V). This limit is the block's own share of the chip's drop.
+For the drop analysis each macro is taken at its power at full access
+rate, which scales with the clock. The figures of each grade are given
+below.
 
-The idle-power ratio and the static drop need the routed netlist and its
-parasitics. Neither has been measured yet.
+============================  ==========  ==========  =====
+Macro                         1.0625 GHz  1.2 GHz     Count
+============================  ==========  ==========  =====
+256x64 single port            2.0 mW      2.26 mW     17
+1R1W, 128x64 and 64x64        1.2 mW      1.36 mW     7
+all macros                    42.4 mW     47.9 mW     24
+============================  ==========  ==========  =====
+
+Standard-cell power comes from the workload's activity on the final
+netlist. Power, static drop and the idle-power ratio are measured at each
+grade's clock, with the workload run at that grade's period.
+
+The static drop grows with the clock on the same grid. The 1.2 GHz grade
+therefore needs the drop at 1.0625 GHz to be at most about 2.2%
+(2.5% x 1.0625 / 1.2). At 1.0625 GHz the release 1.0 layout (run 8) and
+the release 1.1 layout (run 13) measured 1.46% (10.2 mV) and an idle ratio
+of 10.6%. These figures rest on typical-only macro views and are
+estimates. The 1.2 GHz figures come from that grade's own sign-off.
 
 
 10 Test
@@ -969,13 +1118,20 @@ parasitics. Neither has been measured yet.
 10.1 Scan
 ---------
 
-The block has full scan, with chains of at most 350 flip-flops. The chain
-count S is the sum over the two clock domains of their flip-flop counts
-divided by 350, rounded up, and is set at the first synthesis. Chains stay
-within one clock domain and are stitched by placement. The kit's scan
-flip-flop has only an inverted output, so the chains invert. Clock gates take
-``scan_en`` as their test enable. No chain ends on a synchronizer's first
-stage. A project simulation shifts a pattern through each chain.
+The block has full scan with 48 chains, a count that the scan ports fix
+(S = 48). Each chain holds at most 350 flip-flops, all of one clock domain.
+The ``hclk`` flip-flops fill a chain of their own, on the highest scan
+port, so the ``clk`` flip-flops have 47 chains and at most
+47 x 350 = 16,450 places. The flow also keeps each chain within one clock
+branch, that of a root gate or of the ungated ``clk``, so each ``clk``
+branch takes a whole number of chains, and those chains together must fit
+in 47. Flip-flops added for the 1.2 GHz grade join the same chains. The RTL
+holds 13,427 flip-flops (section 6).
+
+Chains are stitched by placement. The kit's scan flip-flop has only an
+inverted output, so the chains invert. Clock gates take ``scan_en`` as
+their test enable. No chain ends on a synchronizer's first stage. A project
+simulation shifts a pattern through each chain.
 
 10.2 Verification
 -----------------
@@ -984,12 +1140,15 @@ A bit-exact Python reference model gives the expected records of each test
 case, and its IFFT is checked against a floating-point inverse DFT. The
 self-checking top-level testbench is written from this specification and the
 Terek-PRACH Interface, not from the RTL, and compares each record with the
-model. Its runs are listed below.
+model. It runs at either grade's core period (plusarg ``+period_ns``,
+0.941 ns by default), and each grade's sign-off runs it at that grade's
+period. Its runs are listed below.
 
 ==============  =========================================================================
 Run             Purpose
 ==============  =========================================================================
-basic           long and short occasions with two roots per list, ports back to back
+basic           long and short occasions with two roots per list, ports back to back,
+                then the floor case
 workload        both ports with back-to-back occasions, idle and sustained windows for
                 power, prints the busy figure and checks ``BUSY_COUNT``
 latency         one short root (138) with the IFFT free, prints the latency figure, then
@@ -1003,9 +1162,11 @@ mixed           long and short roots back to back in both orders
 stall           ``rpt_ready`` toggled every cycle, then at random, then held low while
                 two short roots complete
 errors          beat-count errors, dropped-occasion records, COUNT_ERR flags
-resets          each reset alone in mid-traffic, an access in the first cycle after each
-registers       reset values, access of each register, ranges, ERROR responses, list
-                writes with inverse read-back, back-to-back, idle and zero-wait transfers
+resets          each reset alone in mid-traffic, an access in the first cycle after each,
+                floor accesses around each reset
+registers       reset values, access of each register, floors included, ranges, ERROR
+                responses, list writes with inverse read-back, back-to-back, idle and
+                zero-wait transfers
 ==============  =========================================================================
 
 The busy figure (``FIGURE ifft_busy_pct``) is measured from outside. The
@@ -1016,12 +1177,44 @@ the window, must equal 4,096 n_long + 1,024 n_short at its end. Dropped
 occasions add nothing. The latency figure
 (``FIGURE short_latency_cycles``) is printed by the latency run alone.
 
+Sign-off allows twelve bench runs, so the floor cases run inside three of
+the runs above, and every other run keeps both floors at 0. The floor case
+plants the same preambles in five occasions of each format, and sets each
+occasion's floor from that occasion's window maxima without a floor. Two
+more occasions of each format are quiet cells, with bins at most 500, so
+that M is small, T moves in steps of 8 (short) and 10 (long), and FLOOR and
+T share their upper 16 bits. The sixth has a floor between two peaks of the
+first root. In the seventh one preamble on the second root is set so that
+its window maximum P is less than 8 under T with bit 3 clear, and P is the
+floor. FLOOR + 8 is then above T, and the window must still be rejected,
+because P is not greater than T. The floor cases of each run are given
+below.
+
+==============  =========================================================================
+Run             Floor cases
+==============  =========================================================================
+basic           the floor case with the format running: a floor between two peaks of
+                the first root, a floor equal to a window maximum, a floor above every
+                peak (no detection, count 0), a floor equal to a maximum that T
+                already rejects, 0 written after nonzero floors, and in the quiet
+                occasions a floor between two peaks and a floor equal to a maximum less
+                than 8 under T. Records and end record counts are checked against the
+                model. FLOOR writes are refused while the format is enabled and while
+                it is disabled but not idle.
+registers       reset value and read-back of both floors with whole-word values, narrow
+                and misaligned floor transfers, writes refused while enabled and while
+                not idle, floors back at 0 before the traffic
+resets          FLOOR write and read during a core reset, a FLOOR write in the first
+                ``hclk`` cycle after an AHB reset (OKAY) and after a core reset (ERROR),
+                floors cleared by the core reset
+==============  =========================================================================
+
 Unit tests under ``tests/unit/`` cover the wrappers and their macro models,
-the AHB front end and configuration registers, the ingest, the root
-generator's angle against the formula for all p, the correlator, the IFFT,
-and the back end (accumulator, both peak detectors with the window-set
-macros, report FIFO). A four-state simulation checks that no control
-output is unknown after reset. Sign-off covers the testbench on RTL and
+the AHB front end and configuration registers with the floors, the
+ingest, the root generator's angle against the formula for all p, the
+correlator, the IFFT, and the back end (accumulator, both peak detectors
+with the window-set macros, report FIFO). A four-state simulation checks
+that no control output is unknown after reset. Sign-off covers the testbench on RTL and
 netlists, coverage, mutants, equivalence, crossings, timing, layout, drop,
 DRC and LVS.
 
@@ -1031,17 +1224,28 @@ each of the six root gates passes no clock edge in the workload's idle
 window and passes one at every input of its unit after it, that the
 access address, write flag and write data hold while the request is high
 and the read data and error while done is high, and that every macro role
-returns its word one clock after the registered read address. Sign-off
-lets no bench reach inside the design, so these runs count for mutants
-and coverage only.
+returns its word one clock after the registered read address. A floor
+probe in each peak detector checks that FLOOR keeps the value of the
+root's start cycle through both fold cycles, on which the two-cycle
+exception of section 8.4 rests, and the workload run fails if no fold was
+checked. A copy whose short FLOOR changes in the first fold cycle is seen
+to fail it. Sign-off lets no bench reach inside the design, so these runs
+count for mutants and coverage only.
 
 The mutant check of sign-off drew two sets of mutants, with the default seed
 and with seed 2. With the probe runs, the draws reach 29 of 30 and 20 of 20
 in control logic, and 27 of 30 and 19 of 20. The probes catch the
 inverted gate-hold bit, the short path gate's test enable stuck at 1 and
 the head stage-2 delay line's write enable stuck at 1, which no port
-shows. The survivors left and the reason that no port-level test can
-catch each are given below.
+shows. In the floor logic the default draw holds two mutants. The
+registers run catches the inverted floor lock of the FLOOR write. Bit 3 of
+the short FLOOR stuck at 1 in the fold's low-half compare is caught by the
+quiet near occasion of the basic run, and also by the stall run, where
+THR 0 gives T = 0 and the faulty compare makes the zero floor bind, so the
+limit wraps to 2^32 - 1. Seed 2 draws the FLOOR write's address decode and
+the upper-half compare of the long window test, caught by the registers
+and stall runs. The survivors left and the reason that no port-level test
+can catch each are given below.
 
 ===========================================  ==============================================
 Survivor                                     Why no port shows it
@@ -1057,145 +1261,11 @@ window divider, step 3 bit 4 (seed 2)        not decided from the ports; the div
 ===========================================  ==============================================
 
 
-11 Release 1.1: detection floor
-===============================
+11 Release history
+==================
 
-11.1 Function
--------------
-
-Release 1.0 reports a window when its maximum P is greater than T (section
-5.7). In a quiet cell the mean M is small, so noise peaks can pass the
-relative test alone. Release 1.1 adds an absolute floor for each format, held
-in the two registers below.
-
-=============  ===========  ======  ======  =====  =================
-Offset         Name         Domain  Access  Reset  Range
-=============  ===========  ======  ======  =====  =================
-0x040          LONG_FLOOR   clk     RW      0      0 to 2^32 - 1
-0x044          SHORT_FLOOR  clk     RW      0      0 to 2^32 - 1
-=============  ===========  ======  ======  =====  =================
-
-A window is detected when its maximum is greater than T and at least FLOOR.
-A window that fails either test gives no record, and the end record's
-detection count includes only the records sent. A FLOOR write follows the
-rules of THR. It ends in ERROR under core reset (case 3 of the Terek-PRACH
-Interface, section 3.4), while its format is enabled or not idle (case 5) and
-when its handshake meets a core reset (case 7). No value is out of range, so
-case 4 never applies. The floor is therefore static while its format runs.
-
-With both floors at 0, the detections and records are exactly those of
-release 1.0. The register map is not, since 0x040 and 0x044 were unmapped in
-release 1.0 and answered ERROR.
-
-11.2 Detector
--------------
-
-The two tests are folded into one. When FLOOR is greater than T, the test
-P >= FLOOR implies P > T, and P >= FLOOR is P > FLOOR - 1, so the root's
-limit becomes
-
-    limit = FLOOR - 1   when FLOOR > T
-    limit = T           otherwise
-
-and each window maximum is compared with the limit by the release 1.0
-comparator, P > limit, in the same stage. The window tests and everything
-after them are those of release 1.0. FLOOR - 1 never wraps, because FLOOR
-is then at least 1. The limit is loaded from the finished profile's T when
-a root starts, as in release 1.0. The floor is folded in during the two
-cycles after the start, off the start path: in the first, FLOOR is compared
-with T in halves of 16 bits; in the second, the limit takes FLOOR - 1 when
-FLOOR is greater. The first window test reads the limit four cycles after
-the start in the short format and six in the long format, and an assertion
-in each detector stops the bench if a window test reads the limit while the
-floor is being folded in. The floor is static while its format runs, so the
-decrement is settled long before it is loaded. The constraints give the
-path from the floor registers into the limit two cycles for setup (a
-multicycle path, with hold at the launch edge), because the decrement is
-a 32-bit borrow chain that takes about 820 ps at the slow corner. A probe
-bound into each detector checks in every probe run that FLOOR keeps the
-value of the start cycle through both fold cycles, and a copy whose short
-FLOOR changes in the first fold cycle is seen to fail it
-(``make test-eco-floor-probe``). A limit above 32 bits
-(``limit_over``) still suppresses every window. No stage is added and the
-short-occasion latency is that of release 1.0. Each detector gains the
-fold's five flip-flops (two sequencing flip-flops and the three compare
-flags) on the detector gate, which is open while a root starts and runs.
-
-Two earlier layouts of release 1.1 (run 11) missed setup. The first chose
-between T and FLOOR - 1 in the start cycle itself. The 32-bit compare and
-the decrement then followed the limit's selection by the head buffer, and
-the path missed the 941 ps period by 840 ps at the slow corner. The second
-loaded FLOOR itself after the start, with a floor flag and an equality term
-in each window test. The short window test then changed, so the short
-detector's 32 record registers took the equality term on their paths, and
-they still missed setup by up to 117.9 ps after the timing repair.
-
-The 64 floor flip-flops belong to the configuration registers. They are
-clocked by the configuration gate, which passes a clock only for an access,
-and the detectors read them as they read THR. A read of a floor goes through
-one multiplexer after the release 1.0 read value, and the error response of a
-floor access is taken beside the release 1.0 decode, so no other register's
-write or read logic changes. The AHB front end maps 0x040 and 0x044 as core
-registers, which it reaches through the access handshake.
-
-11.3 Layout change
-------------------
-
-Release 1.1 is made as an ECO on the release 1.0 routed database. The 1.0
-RTL and flow are rebuilt unchanged, and the RTL change and the test change
-are kept as patches that the build applies to a copy. The copy is
-synthesized with the release 1.0 settings. Each register of the new netlist
-is compared with its namesake in the release 1.0 netlist, and the new and
-changed registers' fan-in cones are copied into the routed database, where
-gates left without a load are removed. The new flip-flops become scan
-flip-flops on chains of the configuration gate's branch and take their clock
-from the nearest leaf of that branch's tree. Only new and resized cells are
-legalized, and only nets whose pins changed are routed again. The supply-only
-layers M8 and M9, the pins and the outline are those of release 1.0.
-
-11.4 Verification
------------------
-
-Sign-off allows twelve bench runs, and release 1.0 uses all of them, so the
-floor cases run inside three of them, as below. Every other run passes
-unchanged with both floors at their reset value of 0. The registers run and
-the configuration unit bench use 0x050 as their unmapped address in release
-1.1, in place of 0x040. The case generator's floor case plants the same
-preambles in five occasions of each format and sets each occasion's floor
-from that occasion's maxima without a floor. Two more occasions of each
-format are quiet cells, with bins at most 500, so that M is small, T
-moves in steps of 8 (short) and 10 (long), and FLOOR and T share their
-upper 16 bits. The sixth has a floor between two peaks of the first root.
-In the seventh the generator sets the level of one preamble on the second
-root so that its window maximum P is less than 8 under T with bit 3
-clear, and makes P the floor. FLOOR + 8 is then above T, and the window
-must still be rejected because P is not greater than T.
-
-==============  =========================================================================
-Run             Floor cases
-==============  =========================================================================
-basic           the floor case with the format running: a floor between two peaks of
-                the first root, a floor equal to a window maximum, a floor above every
-                peak (no detection, count 0), a floor equal to a maximum that T
-                already rejects, 0 written after nonzero floors, and in the quiet
-                occasions a floor between two peaks and a floor equal to a maximum less
-                than 8 under T; records and end record counts against the model; FLOOR
-                writes refused while the format is enabled and while it is disabled but
-                not idle
-registers       reset value and read-back of both floors with whole-word values, narrow
-                and misaligned floor transfers, writes refused while enabled and while
-                not idle, floors back at 0 before the basic traffic
-resets          FLOOR write and read during a core reset, a FLOOR write in the first
-                ``hclk`` cycle after an AHB reset (OKAY) and after a core reset (ERROR),
-                floors cleared by the core reset
-==============  =========================================================================
-
-On the patched RTL the default draw has two mutants in the new logic. The
-registers run catches the inverted floor lock of the FLOOR write. Bit 3 of
-the short FLOOR stuck at 1 in the fold's low-half compare is caught by the
-quiet near occasion of the basic run, and also by the stall run, where THR
-0 gives T = 0 and the faulty compare makes the zero floor bind, so the limit
-wraps to 2^32 - 1. Seed 2 draws the FLOOR write's address decode and the
-upper-half compare of the long window test, caught by the registers and
-stall runs. The draws reach 29 of 30 and 20 of 20, and with seed 2 27 of 30
-and 19 of 20, with the survivors of section 10.2.
+Release 1.1 added the detection floor to release 1.0 as an ECO on the
+release 1.0 routed database, with the RTL change applied as a patch to a
+copy of the unchanged 1.0 sources. Release 2.0 holds the floor in its RTL
+and is one new layout, with the outline, pins, power grid and macros of
+release 1.1, signed off at the two speed grades of section 2.1.

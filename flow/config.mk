@@ -52,6 +52,11 @@ export ADDER_MAP_FILE        =
 export SYNTH_ARGS            = -noabc
 export ABC_AREA              = 0
 
+# The flow reads ABC's delay target from the first clk_period line of
+# the SDC, which here names the grade's variable, so it is set here at
+# the 1.2 GHz grade.
+export ABC_CLOCK_PERIOD_IN_PS = 833
+
 # Every flip-flop becomes its scan twin before the floorplan, so the
 # outline and all later timing see the scan flip-flops.
 export POST_SYNTH_TCL        = $(PRACH_FLOW)/scan_swap.tcl

@@ -7,12 +7,16 @@
         test-check-scan test-check-idle-power test-check-read-latency test-check-cells test-check-clocks \
         test-check-reset-x
 
-CHECKS        := $(BUILD)/checks
-CHECK_THREADS := 4
+# Each grade checks the one database at its own clock, in a folder of
+# its own so that both can run side by side
+GRADE         ?= prach
+GRADE_DESIGN  := $(if $(filter prach_1200,$(GRADE)),design_1200.json,design.json)
+CHECKS        := $(BUILD)/checks/$(GRADE)
+CHECK_THREADS := 3
 CHECK_TESTS   := $(CHECKS)/tests
 CHECK_LIBS    := $(PLATFORM_DIR)/lib/NLDM
 CHECK_MACROS  := fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64
-CHECK_SDC     := constraints/prach_func.sdc
+CHECK_SDC     := constraints/$(GRADE)_func.sdc
 
 FINAL_ODB     := $(RESULTS)/6_final.odb
 FINAL_SPEF    := $(RESULTS)/6_final.spef
@@ -111,7 +115,7 @@ POWER_WORK    ?= $(CHECKS)/power
 check-idle-power: cell-models
 	POWER_NETLIST=$(POWER_NETLIST) POWER_ODB=$(POWER_ODB) POWER_SPEF=$(POWER_SPEF) \
 	POWER_LIBS="$(call corner_libs,TT)" POWER_SDC=$(CHECK_SDC) POWER_WORK=$(POWER_WORK) \
-	CELL_MODELS=$(CELL_MODELS) CHECK_THREADS=$(CHECK_THREADS) \
+	CELL_MODELS=$(CELL_MODELS) CHECK_THREADS=$(CHECK_THREADS) DESIGN_FILE=$(GRADE_DESIGN) \
 	  scripts/check_idle_power.sh
 
 # The idle window given the sustained window's activity, then a
@@ -144,7 +148,7 @@ LATENCY_WORK           ?= $(CHECKS)/read_latency
 
 check-read-latency: cell-models
 	LATENCY_NETLIST=$(LATENCY_NETLIST) LATENCY_MODELS=$(LATENCY_MODELS) LATENCY_NETLIST_MODELS=$(LATENCY_NETLIST_MODELS) \
-	LATENCY_WORK=$(LATENCY_WORK) CELL_MODELS=$(CELL_MODELS) CHECK_THREADS=$(CHECK_THREADS) \
+	LATENCY_WORK=$(LATENCY_WORK) CELL_MODELS=$(CELL_MODELS) CHECK_THREADS=$(CHECK_THREADS) DESIGN_FILE=$(GRADE_DESIGN) \
 	  scripts/check_read_latency.sh
 
 # The netlist's 128x64 register files get one more output register,

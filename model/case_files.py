@@ -51,6 +51,16 @@ def read_writes(path):
     return list(zip(words[1::2], words[2::2]))
 
 
+def read_floors(path):
+    # each occasion's long and short FLOOR, where the case gives them
+    if not os.path.exists(path):
+        return None
+    words = read_words(path)
+    if len(words) != 2 * words[0] + 1:
+        raise ValueError(f"{path}: floor count does not match")
+    return {pm.LONG: words[1::2], pm.SHORT: words[2::2]}
+
+
 def case_names(directory):
     return sorted(f[:-len(".cfg.hex")] for f in os.listdir(directory) if f.endswith(".cfg.hex"))
 
@@ -63,4 +73,5 @@ def load_case(directory, name):
         "short": read_occasions(base + ".short.hex"),
         "expect_long": read_records(base + ".expect_long.hex"),
         "expect_short": read_records(base + ".expect_short.hex"),
+        "floors": read_floors(base + ".floors.hex"),
     }

@@ -2,7 +2,7 @@
 # prach_model.py  Bit-exact reference model of Terek-PRACH
 # ==============================================================
 
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 
 import numpy as np
 
@@ -15,6 +15,7 @@ ANTENNAS = 4
 
 INT16_MIN = -32768
 INT16_MAX = 32767
+FLOOR_MAX = (1 << 32) - 1
 
 
 # ==============================================================
@@ -250,6 +251,7 @@ class FormatConfig:
     nwin: int
     thr: int
     roots: list = field(default_factory=list)
+    floor: int = 0
 
     @property
     def n(self):
@@ -267,6 +269,8 @@ class FormatConfig:
             raise ValueError(f"NWIN {self.nwin} invalid for Ncs {self.ncs}")
         if not 0 <= self.thr <= 255:
             raise ValueError("THR outside 8 bits")
+        if not 0 <= self.floor <= FLOOR_MAX:
+            raise ValueError("FLOOR outside 32 bits")
         if not 1 <= len(self.roots) <= 16:
             raise ValueError("root list length outside 1..16")
         if len(self.roots) * self.nwin > 256:
@@ -293,22 +297,30 @@ def window_order(nwin):
     return list(range(1, nwin)) + [0]
 
 
-def detect(profile, config, slot=0, mean=None):
+def threshold_of(mean, thr):
+    return (int(mean) * thr) >> 4
+
+
+def window_peaks(profile, config, slot=0):
+    # every window's maximum in report order: preamble index, advance, power
     profile = _array(profile)
-    n = config.n
-    nfft = config.nfft
-    if mean is None:
-        mean = int(profile.sum()) >> log2_exact(nfft)
-    threshold = (int(mean) * config.thr) >> 4
-    window, advance = window_map(n, nfft, config.ncs)
-    detections = []
+    window, advance = window_map(config.n, config.nfft, config.ncs)
+    peaks = []
     for v in window_order(config.nwin):
         points = np.nonzero(window == v)[0]
         best = points[int(np.argmax(profile[points]))]
-        power = int(profile[best])
-        if power > threshold:
-            detections.append((slot * config.nwin + v, int(advance[best]), power))
-    return detections
+        peaks.append((slot * config.nwin + v, int(advance[best]), int(profile[best])))
+    return peaks
+
+
+def detect(profile, config, slot=0, mean=None):
+    # a window is reported when its maximum is above T and at least FLOOR
+    profile = _array(profile)
+    if mean is None:
+        mean = int(profile.sum()) >> log2_exact(config.nfft)
+    threshold = threshold_of(mean, config.thr)
+    return [peak for peak in window_peaks(profile, config, slot)
+            if peak[2] > threshold and peak[2] >= config.floor]
 
 
 # ==============================================================
@@ -394,6 +406,7 @@ REG_NCS = {LONG: 0x020, SHORT: 0x030}
 REG_NWIN = {LONG: 0x024, SHORT: 0x034}
 REG_THR = {LONG: 0x028, SHORT: 0x038}
 REG_LIST_LEN = {LONG: 0x02C, SHORT: 0x03C}
+REG_FLOOR = {LONG: 0x040, SHORT: 0x044}
 REG_ROOT = {LONG: 0x100, SHORT: 0x200}
 CTRL_LONG_EN = 1 << 0
 CTRL_SHORT_EN = 1 << 1
@@ -425,6 +438,9 @@ class RegisterConfig:
             result.append((REG_NWIN[fmt], config.nwin))
             result.append((REG_THR[fmt], config.thr))
             result.append((REG_LIST_LEN[fmt], len(config.roots)))
+            # a zero floor is the reset value and needs no write
+            if config.floor:
+                result.append((REG_FLOOR[fmt], config.floor))
             for i, u in enumerate(config.roots):
                 result.append((REG_ROOT[fmt] + 4 * i, u))
             if self.enabled(fmt):
@@ -446,6 +462,8 @@ class RegisterConfig:
                     fields[fmt]["thr"] = data
                 elif address == REG_LIST_LEN[fmt]:
                     fields[fmt]["length"] = data
+                elif address == REG_FLOOR[fmt]:
+                    fields[fmt]["floor"] = data
                 elif REG_ROOT[fmt] <= address < REG_ROOT[fmt] + 64:
                     fields[fmt]["roots"][(address - REG_ROOT[fmt]) // 4] = data
             if address == REG_CTRL:
@@ -455,7 +473,8 @@ class RegisterConfig:
             f = fields[fmt]
             if "ncs" not in f:
                 continue
-            config = FormatConfig(fmt, f["ncs"], f["nwin"], f["thr"], f["roots"][:f.get("length", 0)])
+            config = FormatConfig(fmt, f["ncs"], f["nwin"], f["thr"], f["roots"][:f.get("length", 0)],
+                                  f.get("floor", 0))
             if fmt == LONG:
                 result.long = config
             else:
@@ -463,8 +482,9 @@ class RegisterConfig:
         return result
 
 
-def run(register_config, long_occasions, short_occasions):
-    # every occasion is a beat array of shape (count, 4, 2); its count is its length
+def run(register_config, long_occasions, short_occasions, floors=None):
+    # every occasion is a beat array of shape (count, 4, 2); its count is its length. floors, where
+    # given, holds each format's FLOOR for every occasion in place of the configured one.
     if not isinstance(register_config, RegisterConfig):
         register_config = RegisterConfig.from_writes(register_config)
     expected = []
@@ -476,7 +496,11 @@ def run(register_config, long_occasions, short_occasions):
             config = register_config.format(fmt)
             config.validate()
             for number, beats in enumerate(occasions):
-                records.extend(occasion_records(beats, config, number & 0xFF))
+                own = config
+                if floors is not None:
+                    own = replace(config, floor=floors[fmt][number])
+                    own.validate()
+                records.extend(occasion_records(beats, own, number & 0xFF))
         expected.append(records)
     return expected[0], expected[1]
 

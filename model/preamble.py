@@ -55,7 +55,7 @@ def lowest_delay(config, window):
     raise ValueError("no delay keeps the peak inside the window")
 
 
-def synthesize(config, plants, rng, noise_db=0.0, count=None):
+def synthesize(config, plants, rng, noise_db=0.0, count=None, peak=PEAK_BIN):
     # returns beats (count, 4, 2) of int64: frequency bins of the planted signal
     n = config.n
     sample = np.arange(n)
@@ -71,7 +71,7 @@ def synthesize(config, plants, rng, noise_db=0.0, count=None):
     signal += sigma * (rng.standard_normal((pm.ANTENNAS, n)) + 1j * rng.standard_normal((pm.ANTENNAS, n)))
 
     bins = np.fft.fft(signal, axis=-1)
-    bins *= PEAK_BIN / np.abs(bins).max()
+    bins *= peak / np.abs(bins).max()
     beats = np.zeros((n, pm.ANTENNAS, 2), dtype=np.int64)
     beats[:, :, 0] = np.round(bins.real).T
     beats[:, :, 1] = np.round(bins.imag).T

@@ -6,6 +6,7 @@ import atexit
 import math
 import os
 import unittest
+from dataclasses import replace
 from fractions import Fraction
 
 import numpy as np
@@ -17,7 +18,7 @@ from model.preamble import Plant, check_occasion, lowest_delay, synthesize, zado
 TALLY = {"passed": 0, "failed": 0, "registered": False}
 CASE_DIRECTORY = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 CASE_NAMES = ["basic", "workload", "latency", "shift_large", "shift_small",
-              "list_max", "list_one", "mixed", "stall", "errors"]
+              "list_max", "list_one", "mixed", "stall", "errors", "floor"]
 
 
 def _print_tally():
@@ -222,6 +223,97 @@ class WindowTest(ModelTest):
 
 
 # ==============================================================
+# Detection floor
+# ==============================================================
+
+class FloorTest(ModelTest):
+    def _profile(self):
+        # windows 1, 3 and 5 of one short root peak at 4000, 7000 and 9000, the rest at 100
+        config = pm.FormatConfig(pm.SHORT, 17, 8, 16, [1])
+        window, advance = pm.window_map(139, 256, 17)
+        profile = np.full(256, 100, dtype=np.int64)
+        peaks = {}
+        for v, power in ((1, 4000), (3, 7000), (5, 9000)):
+            point = np.nonzero(window == v)[0][2]
+            profile[point] = power
+            peaks[v] = (v, int(advance[point]), power)
+        return config, profile, peaks
+
+    def _release_1_0(self, profile, config, mean):
+        # the release 1.0 rule: maximum above T alone
+        threshold = (int(mean) * config.thr) >> 4
+        return [peak for peak in pm.window_peaks(profile, config) if peak[2] > threshold]
+
+    def test_zero_is_release_1_0(self):
+        config, profile, _ = self._profile()
+        rng = np.random.default_rng(41)
+        for mean in (0, 99, 100, 3999, 4000, 8999, 9000):
+            self.assertEqual(pm.detect(profile, config, mean=mean), self._release_1_0(profile, config, mean))
+        for _ in range(20):
+            noisy = rng.integers(0, 1 << 20, 256)
+            mean = int(noisy.sum()) >> 8
+            self.assertEqual(pm.detect(noisy, config, mean=mean), self._release_1_0(noisy, config, mean))
+
+    def test_between_two_peaks(self):
+        config, profile, peaks = self._profile()
+        config.floor = 5000
+        self.assertEqual(pm.detect(profile, config, mean=1000), [peaks[3], peaks[5]])
+
+    def test_above_every_peak(self):
+        config, profile, _ = self._profile()
+        config.floor = 9001
+        self.assertEqual(pm.detect(profile, config, mean=1000), [])
+        config.floor = pm.FLOOR_MAX
+        self.assertEqual(pm.detect(profile, config, mean=0), [])
+
+    def test_equal_to_a_maximum(self):
+        config, profile, peaks = self._profile()
+        config.floor = 7000
+        self.assertEqual(pm.detect(profile, config, mean=1000), [peaks[3], peaks[5]])
+        config.floor = 7001
+        self.assertEqual(pm.detect(profile, config, mean=1000), [peaks[5]])
+
+    def test_threshold_still_applies(self):
+        # T = 7000 rejects the maximum of 7000 even with FLOOR at or below it
+        config, profile, peaks = self._profile()
+        for floor in (1, 4000, 7000):
+            config.floor = floor
+            self.assertEqual(pm.detect(profile, config, mean=7000), [peaks[5]])
+
+    def test_end_record_counts_reported(self):
+        config = pm.FormatConfig(pm.SHORT, 17, 8, 128, [7, 60])
+        rng = np.random.default_rng(42)
+        beats = synthesize(config, [Plant(0, 1, 4), Plant(0, 5, 9, 6.0), Plant(1, 3, 2)], rng, 0.0)
+        plain = pm.occasion_records(beats, config, 3)
+        powers = sorted(r & 0xFFFFFFFF for r in plain[:-1])
+        self.assertGreaterEqual(len(powers), 3)
+        for floor, kept in ((0, len(powers)), (powers[1], len(powers) - 1), (powers[-1] + 1, 0)):
+            records = pm.occasion_records(beats, replace(config, floor=floor), 3)
+            end = pm.decode_record(records[-1])
+            self.assertEqual((end["type"], end["index"], end["power"]), (1, kept, plain[-1] & 0xFFFFFFFF))
+            self.assertEqual(records[:-1], [r for r in plain[:-1] if r & 0xFFFFFFFF >= floor])
+
+    def test_floor_per_occasion(self):
+        config = pm.FormatConfig(pm.LONG, 100, 8, 160, [129])
+        registers = pm.RegisterConfig(long=config, long_enable=True)
+        rng = np.random.default_rng(43)
+        occasions = [synthesize(config, [Plant(0, 2, 30, 3.0)], rng, 3.0) for _ in range(2)]
+        plain, _ = pm.run(registers, occasions, [])
+        floored, _ = pm.run(registers, occasions, [], {pm.LONG: [0, pm.FLOOR_MAX], pm.SHORT: []})
+        ends = [pm.decode_record(r) for r in floored if r >> 62]
+        self.assertEqual(floored[:len(floored) - 1], plain[:len(floored) - 1])
+        self.assertEqual([(e["occasion"], e["index"]) for e in ends][-1], (1, 0))
+
+    def test_range(self):
+        config = pm.FormatConfig(pm.LONG, 100, 8, 160, [129], pm.FLOOR_MAX)
+        config.validate()
+        for floor in (-1, pm.FLOOR_MAX + 1):
+            config.floor = floor
+            with self.assertRaises(ValueError):
+                config.validate()
+
+
+# ==============================================================
 # Planted preambles
 # ==============================================================
 
@@ -307,6 +399,14 @@ class RecordTest(ModelTest):
         writes = registers.writes()
         self.assertEqual(writes[-1], (pm.REG_CTRL, 0x103))
         self.assertEqual(pm.RegisterConfig.from_writes(writes), registers)
+        self.assertNotIn(pm.REG_FLOOR[pm.LONG], [address for address, _ in writes])
+
+        registers.long.floor = 0x12345
+        registers.short.floor = pm.FLOOR_MAX
+        writes = registers.writes()
+        self.assertIn((pm.REG_FLOOR[pm.LONG], 0x12345), writes)
+        self.assertIn((pm.REG_FLOOR[pm.SHORT], pm.FLOOR_MAX), writes)
+        self.assertEqual(pm.RegisterConfig.from_writes(writes), registers)
 
 
 class CaseFileTest(ModelTest):
@@ -315,10 +415,29 @@ class CaseFileTest(ModelTest):
         self.assertEqual(case_names(CASE_DIRECTORY), sorted(CASE_NAMES))
         for name in CASE_NAMES:
             case = load_case(CASE_DIRECTORY, name)
-            long_records, short_records = pm.run(case["writes"], case["long"], case["short"])
+            long_records, short_records = pm.run(case["writes"], case["long"], case["short"], case["floors"])
             self.assertEqual(long_records, case["expect_long"], name)
             self.assertEqual(short_records, case["expect_short"], name)
             self.assertEqual(case["writes"][-1][0], pm.REG_CTRL, name)
+
+    def test_floor_near_threshold(self):
+        # the last floor occasion of each format sets FLOOR to a rejected maximum less than 8 under T
+        case = load_case(CASE_DIRECTORY, "floor")
+        registers = pm.RegisterConfig.from_writes(case["writes"])
+        for fmt in (pm.LONG, pm.SHORT):
+            config = replace(registers.format(fmt), floor=case["floors"][fmt][-1])
+            beats = case["long" if fmt == pm.LONG else "short"][-1]
+            near = []
+            for slot, u in enumerate(config.roots):
+                profile, _, mean = pm.root_profile(beats, u, config)
+                limit = pm.threshold_of(mean, config.thr)
+                near += [(power, limit) for _, _, power in pm.window_peaks(profile, config, slot)
+                         if power == config.floor]
+            self.assertTrue(near, fmt)
+            power, limit = near[0]
+            self.assertTrue(power <= limit < power + 8 and not power & 8, (fmt, power, limit))
+            reported = [r & 0xFFFFFFFF for r in pm.occasion_records(beats, config, 0)[:-1]]
+            self.assertNotIn(power, reported, fmt)
 
 
 if __name__ == "__main__":

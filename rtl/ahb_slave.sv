@@ -87,7 +87,7 @@ module ahb_slave (
         local_register = (ahb_haddr[7:2] == 6'h00) || (ahb_haddr[7:2] == 6'h01);
         core_register  = (ahb_haddr[7:2] == 6'h02) || (ahb_haddr[7:2] == 6'h03)
                       || (ahb_haddr[7:2] == 6'h04) || (ahb_haddr[7:4] == 4'h2)
-                      || (ahb_haddr[7:4] == 4'h3);
+                      || (ahb_haddr[7:4] == 4'h3) || (ahb_haddr[7:3] == 5'h08);
       end
       4'h1,
       4'h2: begin

@@ -18,16 +18,28 @@ module complex_multiplier (
   // Stage 0: operand registers
   // ------------------------------------------------------------
 
-  // The sample comes from the previous butterfly and fans out to six
-  // multiplies. Registering it here, beside the multiplies, keeps the
-  // wire and its buffer tree out of the product stage.
-  logic [31:0] x_held;
+  // The sample comes from the previous butterfly. Registering it here,
+  // beside the multiplies, keeps the wire and its buffer tree out of
+  // the product stage. One copy feeds the real products and one the
+  // imaginary products, so each bit drives four multiplies.
+  logic [31:0] x_held_real;
+  logic [31:0] x_held_imaginary;
   logic [15:0] w_i_held;
   logic [15:0] w_q_held;
   logic        bypass_held;
 
+  // Synthesis merges flip-flops that share their input, so each copy
+  // carries keep. It goes on the process, because the slang front end
+  // gives a declaration's keep to the wire and not to the flip-flop.
+  (* keep *) always_ff @(posedge clk) begin
+    x_held_real <= x;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    x_held_imaginary <= x;
+  end
+
   always_ff @(posedge clk) begin
-    x_held      <= x;
     w_i_held    <= w_i;
     w_q_held    <= w_q;
     bypass_held <= bypass;
@@ -39,13 +51,17 @@ module complex_multiplier (
 
   // Each twiddle is split into a signed high nibble (bits 15:12) and
   // three unsigned nibbles, so a stage holds a 16x4 multiply at most.
-  logic signed [15:0] x_i;
-  logic signed [15:0] x_q;
+  logic signed [15:0] x_i_real;
+  logic signed [15:0] x_q_real;
+  logic signed [15:0] x_i_imaginary;
+  logic signed [15:0] x_q_imaginary;
   logic signed [4:0]  w_i_part [4];
   logic signed [4:0]  w_q_part [4];
 
-  assign x_i = x_held[15:0];
-  assign x_q = x_held[31:16];
+  assign x_i_real      = x_held_real[15:0];
+  assign x_q_real      = x_held_real[31:16];
+  assign x_i_imaginary = x_held_imaginary[15:0];
+  assign x_q_imaginary = x_held_imaginary[31:16];
 
   assign w_i_part[3] = {w_i_held[15], w_i_held[15:12]};
   assign w_q_part[3] = {w_q_held[15], w_q_held[15:12]};
@@ -65,10 +81,10 @@ module complex_multiplier (
   // high products stands for x * 32768.
   always_ff @(posedge clk) begin
     for (int part = 0; part < 4; part++) begin
-      product_ii[part] <= bypass_held ? ((part == 3) ? 21'(x_i) <<< 3 : 21'sd0) : x_i * w_i_part[part];
-      product_qq[part] <= bypass_held ? 21'sd0 : x_q * w_q_part[part];
-      product_iq[part] <= bypass_held ? 21'sd0 : x_i * w_q_part[part];
-      product_qi[part] <= bypass_held ? ((part == 3) ? 21'(x_q) <<< 3 : 21'sd0) : x_q * w_i_part[part];
+      product_ii[part] <= bypass_held ? ((part == 3) ? 21'(x_i_real) <<< 3 : 21'sd0) : x_i_real * w_i_part[part];
+      product_qq[part] <= bypass_held ? 21'sd0 : x_q_real * w_q_part[part];
+      product_iq[part] <= bypass_held ? 21'sd0 : x_i_imaginary * w_q_part[part];
+      product_qi[part] <= bypass_held ? ((part == 3) ? 21'(x_q_imaginary) <<< 3 : 21'sd0) : x_q_imaginary * w_i_part[part];
     end
   end
 

@@ -25,6 +25,7 @@ module config_regs (
   output logic [8:0]        long_ncs,
   output logic [6:0]        long_nwin,
   output logic [7:0]        long_thr,
+  output logic [31:0]       long_floor,
   output logic [4:0]        long_list_len,
   output logic [15:0][9:0]  long_roots,
   output logic [15:0][9:0]  long_inverses,
@@ -33,6 +34,7 @@ module config_regs (
   output logic [8:0]        short_ncs,
   output logic [6:0]        short_nwin,
   output logic [7:0]        short_thr,
+  output logic [31:0]       short_floor,
   output logic [4:0]        short_list_len,
   output logic [15:0][9:0]  short_roots,
   output logic [15:0][9:0]  short_inverses
@@ -45,6 +47,7 @@ module config_regs (
   localparam logic [9:0] CTRL_ADDRESS       = 10'h002;
   localparam logic [9:0] FMT_STATUS_ADDRESS = 10'h003;
   localparam logic [9:0] BUSY_COUNT_ADDRESS = 10'h004;
+  localparam logic [8:0] FLOOR_ADDRESS      = 9'h008;
 
   // ------------------------------------------------------------
   // Register state
@@ -118,6 +121,12 @@ module config_regs (
   logic        read_error;
   logic [31:0] read_value;
   logic [9:0]  root_limit;
+  logic        is_floor;
+  logic        floor_short;
+  logic        floor_locked;
+  logic        floor_write;
+  logic        floor_error;
+  logic [31:0] floor_read_value;
 
   assign long_locked  = long_enable | ~long_idle;
   assign short_locked = short_enable | ~short_idle;
@@ -259,8 +268,8 @@ module config_regs (
           end
           if (start) begin
             active         <= 1'b1;
-            response_rdata <= request_write ? 32'd0 : read_value;
-            response_error <= request_write ? write_error : read_error;
+            response_rdata <= request_write ? 32'd0 : floor_read_value;
+            response_error <= floor_error;
             search_short   <= format_short;
             search_slot    <= slot;
             search_inverse <= 10'd1;
@@ -300,6 +309,33 @@ module config_regs (
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // ------------------------------------------------------------
+  // Floors
+  // ------------------------------------------------------------
+
+  // Kept beside the decode above, so that no other register's write
+  // or read logic changes with them
+  assign is_floor     = request_address[9:1] == FLOOR_ADDRESS;
+  assign floor_short  = request_address[0];
+  assign floor_locked = floor_short ? short_locked : long_locked;
+
+  assign floor_error      = is_floor ? (request_write & floor_locked)
+                                     : (request_write ? write_error : read_error);
+  assign floor_read_value = is_floor ? (floor_short ? short_floor : long_floor) : read_value;
+  assign floor_write      = (state == IDLE) & armed & request & request_write & is_floor & ~floor_locked;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      long_floor  <= '0;
+      short_floor <= '0;
+    end else if (floor_write) begin
+      if (floor_short)
+        short_floor <= request_wdata;
+      else
+        long_floor <= request_wdata;
     end
   end
 

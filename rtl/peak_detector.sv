@@ -12,6 +12,7 @@ module peak_detector #(
   input  logic [8:0]  ncs,
   input  logic [6:0]  nwin,
   input  logic [7:0]  threshold_factor,
+  input  logic [31:0] detection_floor,
 
   // Root descriptors in grant order
   input  logic        descriptor_valid,
@@ -213,16 +214,50 @@ module peak_detector #(
       endcase
   end
 
+  // Floor folded into the limit in the two cycles after the start, off
+  // the start path: when FLOOR > T the limit becomes FLOOR - 1, so the
+  // 1.0 window test P > limit reads P >= FLOOR, which implies P > T.
+  // FLOOR is compared with T in halves in the first cycle and loaded in
+  // the second; the first window test reads the limit four cycles after
+  // the start.
+  logic        fold_1;
+  logic        fold_2;
+  logic        fold_high_greater;
+  logic        fold_high_equal;
+  logic        fold_low_greater;
+  logic        floor_binds;
+
+  assign floor_binds = fold_2 && (fold_high_greater || (fold_high_equal && fold_low_greater));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fold_1 <= 1'b0;
+      fold_2 <= 1'b0;
+    end else begin
+      fold_1 <= start;
+      fold_2 <= fold_1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fold_high_greater <= detection_floor[31:16] > root_limit[31:16];
+    fold_high_equal   <= detection_floor[31:16] == root_limit[31:16];
+    fold_low_greater  <= detection_floor[15:0] > root_limit[15:0];
+  end
+
   always_ff @(posedge clk) begin
     if (start) begin
       root_occasion   <= head_occasion;
       root_last       <= head_last;
       root_buffer     <= head_buffer;
       root_mean       <= mean[head_buffer];
-      root_limit      <= limit[head_buffer];
       root_limit_over <= limit_over[head_buffer];
       root_base       <= 8'(11'(head_slot) * 11'(nwin));
     end
+    if (start)
+      root_limit <= limit[head_buffer];
+    else if (floor_binds)
+      root_limit <= detection_floor - 32'd1;
   end
 
   always_ff @(posedge clk) begin
@@ -363,6 +398,13 @@ module peak_detector #(
       high_greater_6 <= data_5[31:16] > root_limit[31:16];
       high_equal_6   <= data_5[31:16] == root_limit[31:16];
       low_greater_6  <= data_5[15:0] > root_limit[15:0];
+    end
+
+    // The limit is final three cycles after the start
+    always @(posedge clk) begin
+      if (!rst && (fold_1 || fold_2))
+        assert (flight_valid[DIVIDER_LATENCY-1:4] == '0)
+        else $error("peak_detector: a window test reads the limit while the floor is folded in");
     end
 
     // Stage M1: compares against the running maximum and the point
@@ -764,6 +806,13 @@ module peak_detector #(
     end
 
     assign test_detect = test_3_valid && !root_limit_over && test_entry[31:0] > root_limit;
+
+    // The limit is final three cycles after the start
+    always @(posedge clk) begin
+      if (!rst && (fold_1 || fold_2))
+        assert (!test_3_valid)
+        else $error("peak_detector: a window test reads the limit while the floor is folded in");
+    end
     assign test_result = {test_3_window, test_entry[44:32], test_entry[31:0]};
 
     // Result queue, passed by when empty

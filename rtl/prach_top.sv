@@ -143,6 +143,7 @@ module prach_top (
   logic [8:0]        long_ncs;
   logic [6:0]        long_nwin;
   logic [7:0]        long_thr;
+  logic [31:0]       long_floor;
   logic [4:0]        long_list_len;
   logic [15:0][9:0]  long_roots;
   logic [15:0][9:0]  long_inverses;
@@ -150,6 +151,7 @@ module prach_top (
   logic [8:0]        short_ncs;
   logic [6:0]        short_nwin;
   logic [7:0]        short_thr;
+  logic [31:0]       short_floor;
   logic [4:0]        short_list_len;
   logic [15:0][9:0]  short_roots;
   logic [15:0][9:0]  short_inverses;
@@ -232,6 +234,7 @@ module prach_top (
     .long_ncs          (long_ncs),
     .long_nwin         (long_nwin),
     .long_thr          (long_thr),
+    .long_floor        (long_floor),
     .long_list_len     (long_list_len),
     .long_roots        (long_roots),
     .long_inverses     (long_inverses),
@@ -239,6 +242,7 @@ module prach_top (
     .short_ncs         (short_ncs),
     .short_nwin        (short_nwin),
     .short_thr         (short_thr),
+    .short_floor       (short_floor),
     .short_list_len    (short_list_len),
     .short_roots       (short_roots),
     .short_inverses    (short_inverses)
@@ -594,6 +598,7 @@ module prach_top (
     .ncs                 (long_ncs),
     .nwin                (long_nwin),
     .threshold_factor    (long_thr),
+    .detection_floor     (long_floor),
     .descriptor_valid    (long_desc_valid),
     .descriptor_occasion (long_desc_occasion),
     .descriptor_slot     (long_desc_slot),
@@ -629,6 +634,7 @@ module prach_top (
     .ncs                 (short_ncs),
     .nwin                (short_nwin),
     .threshold_factor    (short_thr),
+    .detection_floor     (short_floor),
     .descriptor_valid    (short_desc_valid),
     .descriptor_occasion (short_desc_occasion),
     .descriptor_slot     (short_desc_slot),

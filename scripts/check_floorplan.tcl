@@ -7,7 +7,8 @@
 # as "NAME: value" lines (PRACH_SETTINGS) and a report path.
 
 set utilization_target 52.0
-set utilization_slack  0.5
+set frozen_die         {0 0 262.224 165.510}
+set frozen_core        {2.160 2.160 260.064 163.350}
 set aspect_target      1.6
 set density_limit      60.0
 set slvt_limit         32.0
@@ -133,7 +134,7 @@ proc required {name} {
 }
 
 proc run_checks {} {
-  foreach name {utilization_target utilization_slack aspect_target density_limit slvt_limit
+  foreach name {utilization_target frozen_die frozen_core aspect_target density_limit slvt_limit
                 halo chain_limit top_signal_layer supply_pin_layer} {
     upvar #0 $name $name
   }
@@ -215,8 +216,19 @@ proc run_checks {} {
   set free_area [expr {$core_width * $core_height - $macro_area}]
   set aspect [expr {$core_width / $core_height}]
 
-  verdict [expr {abs($outline_utilization - $utilization_target) <= $utilization_slack}] "utilization at the floorplan" \
-    [format "%.1f%% of the free core area (target %.0f%%)" $outline_utilization $utilization_target]
+  # The outline was fixed from 52% at the first RTL freeze and is kept
+  # for a drop-in replacement, so a later netlist is judged by the
+  # outline and its utilization is only reported.
+  set outline_frozen 1
+  foreach value [list $die_x0 $die_y0 $die_x1 $die_y1 $core_x0 $core_y0 $core_x1 $core_y1] \
+          frozen [concat $frozen_die $frozen_core] {
+    if {abs($value - $frozen) > 0.001} { set outline_frozen 0 }
+  }
+  verdict $outline_frozen "outline frozen at the RTL freeze" \
+    [format "die %.3f x %.3f um, core %.3f x %.3f um" [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] \
+      $core_width $core_height]
+  say [format "info  %-34s %.1f%% of the free core area (%.0f%% at the freeze)" "utilization at the floorplan" \
+    $outline_utilization $utilization_target]
   verdict [expr {abs($aspect - $aspect_target) <= 0.01}] "core aspect ratio" \
     [format "%.3f (%.2f x %.2f um core, %.2f x %.2f um die)" $aspect $core_width $core_height \
       [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}]]
@@ -467,6 +479,7 @@ proc run_checks {} {
   }
 
   set visited {}
+  set chain_domain {}
   set chain_faults {}
   set chain_count 0
   set longest 0
@@ -494,6 +507,7 @@ proc run_checks {} {
     set domains [lsort -unique [lmap name $chain {dict get $domain_of $name}]]
     if {[llength $chain] > $chain_limit} { lappend chain_faults "chain $index holds [llength $chain]" }
     if {[llength $domains] != 1 || [lindex $domains 0] eq ""} { lappend chain_faults "chain $index clocks {$domains}" }
+    dict set chain_domain $index [lindex $domains 0]
 
     # A synchronizer's first stage is the register meta of sync_2ff or
     # reset_sync. Its chain must go on straight into the next stage of
@@ -512,6 +526,17 @@ proc run_checks {} {
     "[dict size $visited] of [dict size $scan_flops] in $chain_count chains"
   verdict [expr {![llength $chain_faults]}] "chains of at most $chain_limit, one clock" \
     "longest $longest [lrange $chain_faults 0 3]"
+
+  # Each domain's flip-flops within the places of its own chains
+  set flops_of {}
+  set chains_of {}
+  dict for {name domain} $domain_of { dict incr flops_of $domain }
+  dict for {name domain} $chain_domain { dict incr chains_of $domain }
+  dict for {domain flops} $flops_of {
+    set chains [expr {[dict exists $chains_of $domain] ? [dict get $chains_of $domain] : 0}]
+    verdict [expr {$flops <= $chains * $chain_limit}] "flip-flops of $domain in its chains" \
+      [format "%d of %d places (%d %s)" $flops [expr {$chains * $chain_limit}] $chains [expr {$chains == 1 ? "chain" : "chains"}]]
+  }
 }
 
 # --------------------------------------------------------------

@@ -11,13 +11,17 @@ set top          prach_top
 set supply_pins  {VDD POWER VSS GROUND}
 set supply_layer M9
 
-# Liberty views as label, file and library, functional mode first
+# Liberty views as label, file and library, by grade and mode, for
+# example "1200 shift slow", prach_1200_shift_slow.lib and
+# prach_top_1200_shift_slow
 set liberty_views {}
-foreach corner {slow typical fast} {
-  lappend liberty_views $corner prach_$corner.lib prach_top_$corner
-}
-foreach corner {slow typical fast} {
-  lappend liberty_views "shift $corner" prach_shift_$corner.lib prach_top_shift_$corner
+foreach grade {{} _1200} {
+  foreach mode {{} _shift} {
+    foreach corner {slow typical fast} {
+      set label [string trim "[string map {_ { }} $grade$mode] $corner"]
+      lappend liberty_views $label prach$grade${mode}_$corner.lib prach_top$grade${mode}_$corner
+    }
+  }
 }
 
 # GDS coordinates are in quarter nanometres, LEF ones in nanometres

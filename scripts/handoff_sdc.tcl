@@ -151,11 +151,12 @@ proc write_step {mode} {
   set referenced [regexp -all -line {^set_(?:input|output)_delay .*-reference_pin } $body]
   set delays [regexp -all -line {^set_(?:input|output)_delay } $body]
 
+  set speed  [required PRACH_SPEED]
   set source [file tail [required PRACH_ODB]]
   set parasitics [expr {$::env(PRACH_PARASITICS) eq "extract" ? "extracted parasitics" : "placement estimates"}]
   set header [list \
     "# ==============================================================" \
-    "# [file tail $output]  Hand-off constraints of mode $mode" \
+    "# [file tail $output]  Hand-off constraints, $speed grade, mode $mode" \
     "# ==============================================================" \
     "" \
     "# Written by OpenSTA's write_sdc from $source, with the block's" \
@@ -186,11 +187,49 @@ proc write_step {mode} {
 # Check
 # --------------------------------------------------------------
 
+# Clock periods and the bounds that follow the core period, held to
+# the grade's figures from make. Timing against the writing session
+# alone would pass a view written from the other grade's mode file.
+proc check_grade {label text} {
+  set period [required PRACH_PERIOD]
+  set found {}
+  set differ {}
+  foreach {name wanted} [required PRACH_CLOCKS] {
+    set clock [get_clocks -quiet $name]
+    set value none
+    if {[llength $clock]} { set value [format %.3f [get_property $clock period]] }
+    lappend found "$name $value"
+    if {![string is double -strict $value] || abs($value - $wanted) > $::tolerance} {
+      lappend differ "$name period $value, not $wanted"
+    }
+  }
+
+  # write_sdc breaks its commands over lines
+  set flat [regsub -all {\\\n\s*} $text " "]
+  foreach {name pattern} {
+    "clk to hclk" {-from \[get_clocks \{clk\}\] -to \[get_clocks \{hclk\}\]}
+    "hclk to clk" {-from \[get_clocks \{hclk\}\] -to \[get_clocks \{clk\}\]}
+    "rst_n"       {-from \[get_ports \{rst_n\}\]}
+  } {
+    set values [lmap {match value} [regexp -all -inline "set_max_delay -ignore_clock_latency $pattern (\\S+)\n" $flat] {set value}]
+    set shown none
+    if {[llength $values]} { set shown [join $values /] }
+    lappend found "$name $shown"
+    if {[llength $values] != 1 || ![string is double -strict $values] || abs($values - $period) > $::tolerance} {
+      lappend differ "$name bound $shown, not $period"
+    }
+  }
+
+  set detail "[required PRACH_SPEED], [join $found {, }] ps"
+  if {[llength $differ]} { set detail [join $differ {, }] }
+  verdict [expr {![llength $differ]}] "$label grade" $detail
+}
+
 proc check_step {mode} {
   set file     [required PRACH_HANDOFF_SDC]
   set work_dir [required PRACH_WORK]
+  set label    [required PRACH_LABEL]
   file mkdir $work_dir
-  set label "SDC $mode"
   set text [contents $file]
 
   # Nothing from the sign-off installation
@@ -218,6 +257,7 @@ proc check_step {mode} {
   verdict [expr {![llength $messages]}] "$label read" \
     [string trim "[llength $messages] warnings [lrange $messages 0 1]"]
   load_parasitics
+  check_grade $label $text
 
   # Timing against the session that read the mode file
   set differ {}

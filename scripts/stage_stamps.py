@@ -10,6 +10,9 @@ source anew. Before the flow runs, 'check' keeps a stage whose inputs
 hash to its stamp (its results are touched in stage order, so make
 sees them as current) and drops it and every later stage otherwise.
 After the flow, 'record' writes a stamp for each stage that exists.
+'done' tells whether a stage and every stage before it would be kept,
+so that a target can leave the flow's make alone: its final report
+otherwise runs again and writes the final database anew.
 """
 
 import glob
@@ -85,6 +88,21 @@ def check(results):
                 os.remove(path)
 
 
+def done(results, last):
+    if last not in [name for name, _, _ in STAGES]:
+        sys.exit(f"stage_stamps: no stage {last}")
+    running = hashlib.sha256()
+    for name, inputs, outputs in STAGES:
+        stamp_path = os.path.join(results, f".stamp_{name}")
+        current = digest(inputs, running)
+        present = all(os.path.exists(os.path.join(results, item)) for item in outputs)
+        recorded = open(stamp_path).read().strip() if os.path.exists(stamp_path) else ""
+        if not present or recorded != current:
+            return False
+        if name == last:
+            return True
+
+
 def record(results):
     running = hashlib.sha256()
     for name, inputs, outputs in STAGES:
@@ -95,8 +113,12 @@ def record(results):
 
 
 def main():
+    if len(sys.argv) == 4 and sys.argv[1] == "done":
+        kept = done(sys.argv[2], sys.argv[3])
+        print(f"stage_stamps: {sys.argv[3]} {'kept' if kept else 'runs'}")
+        sys.exit(0 if kept else 1)
     if len(sys.argv) != 3 or sys.argv[1] not in ("check", "record"):
-        sys.exit("usage: stage_stamps.py check|record RESULTS_DIR")
+        sys.exit("usage: stage_stamps.py check|record RESULTS_DIR, or done RESULTS_DIR STAGE")
     results = sys.argv[2]
     os.makedirs(results, exist_ok=True)
     if sys.argv[1] == "check":

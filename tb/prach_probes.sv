@@ -283,3 +283,40 @@ bind config_regs handshake_probe handshake (
   .clk (prach_tb.clk), .ahb_reset_n (prach_tb.ahb_hresetn), .reset (rst), .request (request),
   .address (request_address), .write (request_write), .wdata (request_wdata), .done (done),
   .rdata (response_rdata), .error (response_error));
+
+// ------------------------------------------------------------
+// Detection floor probe
+// ------------------------------------------------------------
+// The limit takes FLOOR - 1 two cycles after a root starts, and the
+// constraints give that path two cycles. FLOOR must therefore hold the
+// value of the start cycle through both fold cycles.
+module floor_probe (
+  input logic        clk,
+  input logic        reset,
+  input logic        start,
+  input logic        fold_1,
+  input logic        fold_2,
+  input logic [31:0] floor
+);
+
+  logic [31:0] floor_at_start;
+
+  initial
+    bench_probes::floor_probes++;
+
+  always @(posedge clk) begin
+    if (bench_probes::started && reset === 1'b0) begin
+      if (start === 1'b1)
+        floor_at_start = floor;
+      if ((fold_1 === 1'b1 || fold_2 === 1'b1) && floor !== floor_at_start)
+        bench_probes::fail($sformatf("%m: FLOOR moved from %h to %h while the limit takes it", floor_at_start, floor));
+      if (fold_2 === 1'b1)
+        bench_probes::folds_checked++;
+    end
+  end
+
+endmodule
+
+bind peak_detector floor_probe floor (
+  .clk (prach_tb.clk), .reset (rst), .start (start), .fold_1 (fold_1), .fold_2 (fold_2),
+  .floor (detection_floor));

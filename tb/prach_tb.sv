@@ -40,6 +40,10 @@ package bench_probes;
   longint responses_checked     = 0;
   longint requests_cut          = 0;
 
+  // Detection floor
+  int     floor_probes          = 0;
+  longint folds_checked         = 0;
+
   function automatic void fail(input string message);
     errors++;
     $display("ERROR %0.3f ns: %s", $realtime, message);
@@ -148,6 +152,8 @@ module prach_tb;
   localparam logic [11:0] SHORT_NWIN     = 12'h034;
   localparam logic [11:0] SHORT_THR      = 12'h038;
   localparam logic [11:0] SHORT_LIST_LEN = 12'h03c;
+  localparam logic [11:0] LONG_FLOOR     = 12'h040;
+  localparam logic [11:0] SHORT_FLOOR    = 12'h044;
   localparam logic [11:0] LONG_ROOT      = 12'h100;
   localparam logic [11:0] SHORT_ROOT     = 12'h200;
 
@@ -428,6 +434,12 @@ module prach_tb;
              bench_probes::requests_checked, bench_probes::responses_checked, bench_probes::requests_cut);
     if (bench_probes::requests_checked == 0 || bench_probes::responses_checked == 0)
       fail("no core register handshake checked");
+
+    if (bench_probes::floor_probes != 2)
+      fail($sformatf("%0d detection floor probes, expected 2", bench_probes::floor_probes));
+    $display("detection floor held through %0d folds", bench_probes::folds_checked);
+    if (bench_probes::folds_checked == 0 && test_name == "workload")
+      fail("no floor fold checked in the workload");
   endfunction
 
   task automatic finish_run();
@@ -545,7 +557,7 @@ module prach_tb;
   end
 
   function automatic logic mapped(input logic [11:0] address);
-    return address <= BUSY_COUNT || (address >= LONG_NCS && address <= SHORT_LIST_LEN)
+    return address <= BUSY_COUNT || (address >= LONG_NCS && address <= SHORT_FLOOR)
         || (address >= LONG_ROOT && address <= LONG_ROOT + 12'h03c)
         || (address >= SHORT_ROOT && address <= SHORT_ROOT + 12'h03c);
   endfunction
@@ -1154,6 +1166,87 @@ module prach_tb;
   endtask
 
   // ------------------------------------------------------------
+  // Detection floor
+  // ------------------------------------------------------------
+  // Each occasion of the floor case has its own long and short FLOOR, written while both formats
+  // are disabled and idle. While an occasion runs, and again once its enables are cleared and
+  // its roots are still in flight, floor writes must end in ERROR and change nothing.
+  logic [31:0] floor_words [0:64];
+
+  task automatic wait_formats_idle();
+    logic [31:0] data;
+    int          polls;
+    polls = 0;
+    do begin
+      ahb_read(FMT_STATUS, data, OKAY);
+      polls++;
+    end while ((data & IDLE_BITS) != IDLE_BITS && polls < 2000);
+    if ((data & IDLE_BITS) != IDLE_BITS)
+      fail("formats not idle after their last records");
+  endtask
+
+  task automatic test_floor();
+    logic [31:0] control;
+    logic [31:0] long_floor;
+    logic [31:0] short_floor;
+    int          phases;
+    longint      mark;
+
+    load_case("floor");
+    for (int i = 0; i <= 64; i++)
+      floor_words[i] = '1;
+    $readmemh({case_directory, "/floor.floors.hex"}, floor_words);
+    phases = int'(floor_words[0]);
+    if (floor_words[0] === '1 || phases != u_long.occasions || phases != u_short.occasions) begin
+      fail("floor.floors.hex must give a long and a short floor for every occasion");
+      return;
+    end
+    reset_and_configure();
+    control = configured(CTRL);
+    if (configured(LONG_FLOOR) != floor_words[1] || configured(SHORT_FLOOR) != floor_words[2])
+      fail("the floor case must configure the floors of its first occasion");
+
+    for (int k = 0; k < phases; k++) begin
+      long_floor  = floor_words[1 + 2 * k];
+      short_floor = floor_words[2 + 2 * k];
+      if (k > 0) begin
+        ahb_write(LONG_FLOOR, long_floor, OKAY);
+        ahb_write(SHORT_FLOOR, short_floor, OKAY);
+        enable(control);
+      end
+      ahb_expect(LONG_FLOOR, long_floor, 32'hffff_ffff);
+      ahb_expect(SHORT_FLOOR, short_floor, 32'hffff_ffff);
+
+      // Refused while enabled, with beats flowing
+      mark = u_long.beats_accepted;
+      u_long.start(k, 1, BACK_TO_BACK);
+      u_short.start(k, 1, BACK_TO_BACK);
+      while (u_long.beats_accepted - mark < 64)
+        @(posedge clk_drive);
+      ahb_write(LONG_FLOOR, ~long_floor, ERROR);
+      ahb_write(SHORT_FLOOR, ~short_floor, ERROR);
+
+      // Refused while disabled and not idle
+      u_long.wait_idle();
+      u_short.wait_idle();
+      ahb_write(CTRL, CONFIGURED, OKAY);
+      ahb_write(SHORT_FLOOR, ~short_floor, ERROR);
+      ahb_write(LONG_FLOOR, ~long_floor, ERROR);
+      ahb_expect(FMT_STATUS, 32'h0, IDLE_BITS);
+
+      while (u_report.ends(0) <= k || u_report.ends(1) <= k)
+        @(posedge clk_drive);
+      wait_formats_idle();
+      ahb_expect(LONG_FLOOR, long_floor, 32'hffff_ffff);
+      ahb_expect(SHORT_FLOOR, short_floor, 32'hffff_ffff);
+      $display("floor occasion %0d: long FLOOR %0d, short FLOOR %0d, %0d long and %0d short records so far",
+               k, long_floor, short_floor, u_report.received[0], u_report.received[1]);
+    end
+    u_report.wait_complete();
+    check_end(32'h0, 1'b1);
+  endtask
+
+  // ------------------------------------------------------------
   // Full root lists
   // ------------------------------------------------------------
   // Once the long occasion is in, every remaining root is ready. A ready root waits neither for
@@ -1295,6 +1388,7 @@ module prach_tb;
     int          racing;
     int          first_write;
     int          index;
+    int          floor_write;
     int          polls;
     longint      mark;
     real         rise_time;
@@ -1331,6 +1425,14 @@ module prach_tb;
     u_ahb.wait_done(index);
     if (u_ahb.status_of(index) != ERROR || u_ahb.waits_of(index) != 1)
       fail($sformatf("CTRL read during a core reset: %s after %0d wait states",
+                     status_name(u_ahb.status_of(index)), u_ahb.waits_of(index)));
+    u_ahb.push(1'b1, LONG_FLOOR, 1'b1, 3'd2, 32'h1, 0, 2'b10, floor_write);
+    u_ahb.push(1'b1, SHORT_FLOOR, 1'b0, 3'd2, 32'h0, 0, 2'b10, index);
+    u_ahb.wait_done(index);
+    if (u_ahb.status_of(floor_write) != ERROR || u_ahb.waits_of(floor_write) != 1
+        || u_ahb.status_of(index) != ERROR || u_ahb.waits_of(index) != 1)
+      fail($sformatf("floors during a core reset: write %s after %0d, read %s after %0d wait states",
+                     status_name(u_ahb.status_of(floor_write)), u_ahb.waits_of(floor_write),
                      status_name(u_ahb.status_of(index)), u_ahb.waits_of(index)));
     ahb_write(STATUS, CORE_RESET_SEEN, OKAY);
     ahb_expect(STATUS, CORE_RESET | CORE_RESET_SEEN, 32'h3);
@@ -1441,6 +1543,35 @@ module prach_tb;
     ahb_expect(STATUS, 32'h0, 32'h3);
     ahb_expect(CTRL, 32'h0, CONFIGURED);
 
+    // Floor write in the first hclk cycle after an AHB reset, both formats disabled and idle
+    u_ahb.start_reset(3);
+    u_ahb.push(1'b1, LONG_FLOOR, 1'b1, 3'd2, 32'hffff_ffff, 0, 2'b10, floor_write);
+    u_ahb.wait_reset_done();
+    u_ahb.wait_done(floor_write);
+    if (u_ahb.status_of(floor_write) != OKAY)
+      fail($sformatf("LONG_FLOOR write in the first cycle after the AHB reset answered %s",
+                     status_name(u_ahb.status_of(floor_write))));
+    if (u_ahb.accept_cycle_of(floor_write) != u_ahb.release_cycle + 1)
+      fail("the LONG_FLOOR write after the AHB reset was not taken in the first hclk cycle");
+    ahb_write(SHORT_FLOOR, 32'h8000_0000, OKAY);
+    ahb_expect(LONG_FLOOR, 32'hffff_ffff, 32'hffff_ffff);
+    ahb_expect(SHORT_FLOOR, 32'h8000_0000, 32'hffff_ffff);
+
+    // Floor write in the first hclk cycle after a minimum core reset, which clears both floors
+    start_core_reset();
+    repeat (RESET_CYCLES - RESET_LATENCY) @(posedge clk_drive);
+    @(posedge hclk_sample);
+    u_ahb.push(1'b1, SHORT_FLOOR, 1'b1, 3'd2, 32'h0000_0100, 0, 2'b10, floor_write);
+    @(posedge hclk_drive);
+    rst_n = 1'b1;
+    u_ahb.wait_done(floor_write);
+    if (u_ahb.status_of(floor_write) != ERROR)
+      fail($sformatf("SHORT_FLOOR write in the first hclk cycle after the core reset answered %s",
+                     status_name(u_ahb.status_of(floor_write))));
+    wait_core_ready("floor core reset");
+    ahb_expect(LONG_FLOOR, 32'h0, 32'hffff_ffff);
+    ahb_expect(SHORT_FLOOR, 32'h0, 32'hffff_ffff);
+
     // Core resets in the fourth frame of a short root and then of a long root, each with the
     // IFFT free. Frames leave the correlator 13 cycles after the last beat, and each reset lands
     // half a frame into the fourth. The case then runs whole and reports as after power-on.
@@ -1495,7 +1626,7 @@ module prach_tb;
     ahb_expect(CTRL, 32'h0, 32'hffff_ffff);
     ahb_expect(FMT_STATUS, IDLE_BITS, 32'hffff_ffff);
     ahb_expect(BUSY_COUNT, 32'h0, 32'hffff_ffff);
-    for (logic [11:0] a = LONG_NCS; a <= SHORT_LIST_LEN; a += 4)
+    for (logic [11:0] a = LONG_NCS; a <= SHORT_FLOOR; a += 4)
       ahb_expect(a, 32'h0, 32'hffff_ffff);
     for (int i = 0; i < 16; i++) begin
       ahb_expect(LONG_ROOT + 12'(4 * i), 32'h0, 32'hffff_ffff);
@@ -1517,6 +1648,15 @@ module prach_tb;
     write_read_back(SHORT_THR, 32'd0, 32'd255);
     write_read_back(LONG_LIST_LEN, 32'd1, 32'd16);
     write_read_back(SHORT_LIST_LEN, 32'd1, 32'd16);
+    write_read_back(LONG_FLOOR, 32'h0, 32'hffff_ffff);
+    write_read_back(SHORT_FLOOR, 32'hffff_ffff, 32'h0);
+
+    // Floors hold the whole word, each its own
+    ahb_write(LONG_FLOOR, 32'ha5c3_0f81, OKAY);
+    ahb_write(SHORT_FLOOR, 32'h5a3c_f07e, OKAY);
+    ahb_expect(LONG_FLOOR, 32'ha5c3_0f81, 32'hffff_ffff);
+    ahb_expect(SHORT_FLOOR, 32'h5a3c_f07e, 32'hffff_ffff);
+    ahb_expect(SHORT_LIST_LEN, 32'd16, 32'hffff_ffff);
 
     // Burst of NONSEQ and SEQ writes with BUSY cycles, then reads with IDLE cycles between
     u_ahb.push(1'b1, LONG_NCS, 1'b1, 3'd2, 32'd100, 0, 2'b10, index[0]);
@@ -1603,8 +1743,22 @@ module prach_tb;
       check_read(index[3], 32'd40);
     end
 
+    // Narrow and misaligned floor transfers
+    for (int size = 0; size < 2; size++) begin
+      u_ahb.push(1'b1, LONG_FLOOR, 1'b1, 3'(size), 32'h0, 0, 2'b10, index[0]);
+      u_ahb.push(1'b1, SHORT_FLOOR + 12'd2, 1'b1, 3'(size), 32'h0, 0, 2'b10, index[1]);
+      u_ahb.push(1'b1, LONG_FLOOR + 12'd1, 1'b0, 3'd2, 32'h0, 0, 2'b10, index[2]);
+      u_ahb.wait_done(index[2]);
+      for (int i = 0; i < 3; i++)
+        if (u_ahb.status_of(index[i]) != ERROR)
+          fail($sformatf("narrow floor access %0d of size %0d answered %s", i, size,
+                         status_name(u_ahb.status_of(index[i]))));
+    end
+    ahb_expect(LONG_FLOOR, 32'ha5c3_0f81, 32'hffff_ffff);
+    ahb_expect(SHORT_FLOOR, 32'h5a3c_f07e, 32'hffff_ffff);
+
     // Unmapped and misaligned addresses
-    unmapped = '{12'h014, 12'h018, 12'h01c, 12'h040, 12'h0fc, 12'h140, 12'h1fc, 12'h240, 12'h800, 12'hffc,
+    unmapped = '{12'h014, 12'h018, 12'h01c, 12'h050, 12'h0fc, 12'h140, 12'h1fc, 12'h240, 12'h800, 12'hffc,
                  12'h001, 12'h006, 12'h00a, 12'h02b, 12'h101, 12'h202};
     for (int i = 0; i < 16; i++) begin
       u_ahb.push(1'b1, unmapped[i], 1'b1, 3'd2, 32'h1, 0, 2'b10, index[0]);
@@ -1657,10 +1811,15 @@ module prach_tb;
     ahb_write(LONG_THR, 32'd1, ERROR);
     ahb_write(LONG_LIST_LEN, 32'd1, ERROR);
     ahb_write(LONG_ROOT, 32'd5, ERROR);
+    ahb_write(LONG_FLOOR, 32'h0000_1000, ERROR);
     ahb_write(SHORT_THR, 32'd33, OKAY);
+    ahb_write(SHORT_FLOOR, 32'h0002_0001, OKAY);
     ahb_write(CTRL, CONFIGURED | LONG_EN | SHORT_EN, OKAY);
     ahb_write(SHORT_THR, 32'd34, ERROR);
     ahb_write(SHORT_ROOT + 12'd4, 32'd9, ERROR);
+    ahb_write(SHORT_FLOOR, 32'hffff_ffff, ERROR);
+    ahb_expect(LONG_FLOOR, 32'ha5c3_0f81, 32'hffff_ffff);
+    ahb_expect(SHORT_FLOOR, 32'h0002_0001, 32'hffff_ffff);
     ahb_expect(LONG_NCS, 32'd419, 32'hffff_ffff);
     ahb_expect(LONG_NWIN, 32'd2, 32'hffff_ffff);
     ahb_expect(LONG_THR, 32'd40, 32'hffff_ffff);
@@ -1672,6 +1831,12 @@ module prach_tb;
     ahb_expect(CTRL, CONFIGURED, 32'hffff_ffff);
     ahb_write(LONG_THR, 32'd41, OKAY);
     ahb_expect(LONG_THR, 32'd41, 32'hffff_ffff);
+
+    // Floors back to 0 for the traffic below, which expects the records of no floor
+    ahb_write(LONG_FLOOR, 32'h0, OKAY);
+    ahb_write(SHORT_FLOOR, 32'h0, OKAY);
+    ahb_expect(LONG_FLOOR, 32'h0, 32'hffff_ffff);
+    ahb_expect(SHORT_FLOOR, 32'h0, 32'hffff_ffff);
 
     // Busy counter clears on a write
     ahb_write(BUSY_COUNT, 32'h1234, OKAY);
@@ -1740,6 +1905,7 @@ module prach_tb;
     // Disabled but not idle, so the list entry keeps its root and inverse
     ahb_write(LONG_THR, threshold, ERROR);
     ahb_write(LONG_ROOT + 12'd4, 32'd5, ERROR);
+    ahb_write(LONG_FLOOR, 32'hffff_ffff, ERROR);
     ahb_expect(FMT_STATUS, 32'h0, 32'h1);
     while (u_report.ends(0) < 1)
       @(posedge clk_drive);
@@ -1750,6 +1916,8 @@ module prach_tb;
     ahb_expect(FMT_STATUS, IDLE_BITS, IDLE_BITS | ERROR_BITS);
     ahb_expect(LONG_ROOT + 12'd4, (32'(inverse(root, LONG_N)) << 16) | 32'(root), 32'hffff_ffff);
     ahb_write(LONG_THR, threshold, OKAY);
+    ahb_expect(LONG_FLOOR, 32'h0, 32'hffff_ffff);
+    ahb_write(LONG_FLOOR, 32'h0, OKAY);
     $display("long occasion 0 reported %0d records with its enable cleared", u_report.received[0]);
 
     enable(control);
@@ -1831,6 +1999,7 @@ module prach_tb;
     if (test_name == "basic") begin
       run_case("basic", BACK_TO_BACK, BACK_TO_BACK, READY_HIGH);
       test_short_windows();
+      test_floor();
     end
     else if (test_name == "workload")
       test_workload();

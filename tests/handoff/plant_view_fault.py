@@ -10,11 +10,16 @@
 
 import os
 import re
+import shutil
 import sys
+from decimal import Decimal
 
 PIN = "rpt_valid"
 RENAMED = "rpt_vld"
 SITE = 0.054
+
+# Routing pitch of M4 and M5, the signal pin layers
+TRACK = Decimal("0.048")
 
 
 def substitute(pattern, replacement, text, flags=0):
@@ -69,6 +74,43 @@ def outline_in_gds(source, target):
     layout.write(target)
 
 
+def move_lef_pin(text):
+    """The pin's rectangles one track along its edge: up on M4, right on M5."""
+    match = re.search(rf"\n\s*PIN\s+{re.escape(PIN)}\n.*?\n\s*END\s+{re.escape(PIN)}\n", text, re.S)
+    if not match:
+        sys.exit(f"plant_view_fault: no pin {PIN} in the abstract")
+    layers = set(re.findall(r"LAYER\s+(\S+)\s*;", match.group(0)))
+    if layers != {"M4"} and layers != {"M5"}:
+        sys.exit(f"plant_view_fault: pin {PIN} is on {sorted(layers)}, not on M4 or M5 alone")
+
+    def move(rectangle):
+        x0, y0, x1, y1 = (Decimal(value) for value in rectangle.group(2).split())
+        if layers == {"M4"}:
+            y0, y1 = y0 + TRACK, y1 + TRACK
+        else:
+            x0, x1 = x0 + TRACK, x1 + TRACK
+        return f"{rectangle.group(1)}{x0} {y0} {x1} {y1} ;"
+
+    pin, count = re.subn(r"(RECT\s+)(\S+\s+\S+\s+\S+\s+\S+)\s*;", move, match.group(0))
+    if count == 0:
+        sys.exit(f"plant_view_fault: pin {PIN} has no rectangle")
+    return text[: match.start()] + pin + text[match.end():]
+
+
+def remove_lef_pins(text):
+    changed, count = re.subn(r"\n\s*PIN\s+(\S+)\n.*?\n\s*END\s+\1(?=\n)", "", text, flags=re.S)
+    if count == 0:
+        sys.exit("plant_view_fault: no pins in the abstract")
+    return changed
+
+
+def other_grade(name):
+    """A view replaced by a copy of another view of the same folder."""
+    def plant(source, target):
+        shutil.copyfile(os.path.join(os.path.dirname(source), name), target)
+    return plant
+
+
 def widen_lef(text):
     match = re.search(r"SIZE\s+(\S+)\s+BY\s+(\S+)\s*;", text)
     if not match:
@@ -83,6 +125,11 @@ FAULTS = {
     "liberty_pin_renamed": ("prach_typical.lib", edit(lambda text: substitute(rf'pin\("{PIN}"\)', f'pin("{RENAMED}")', text))),
     "liberty_direction_flipped": ("prach_fast.lib", edit(flip_in_liberty)),
     "liberty_shift_direction_flipped": ("prach_shift_typical.lib", edit(flip_in_liberty)),
+    "liberty_1200_direction_flipped": ("prach_1200_fast.lib", edit(flip_in_liberty)),
+    "liberty_1200_shift_pin_renamed": ("prach_1200_shift_slow.lib", edit(lambda text: substitute(
+        rf'pin\("{PIN}"\)', f'pin("{RENAMED}")', text))),
+    "liberty_1200_other_grade": ("prach_1200_typical.lib", other_grade("prach_typical.lib")),
+    "liberty_1200_missing": ("prach_1200_shift_fast.lib", leave_out),
     "lef_pin_renamed": ("prach.lef", edit(lambda text: substitute(
         rf"(\n\s*END\s+){PIN}\n", rf"\g<1>{RENAMED}\n", substitute(rf"(\n\s*PIN\s+){PIN}\n", rf"\g<1>{RENAMED}\n", text)))),
     "lef_direction_flipped": ("prach.lef", edit(lambda text: substitute(
@@ -90,6 +137,8 @@ FAULTS = {
     "lef_outline": ("prach.lef", edit(widen_lef)),
     "lef_truncated": ("prach.lef", cut),
     "lef_missing": ("prach.lef", leave_out),
+    "lef_pin_moved": ("prach.lef", edit(move_lef_pin)),
+    "lef_no_pins": ("prach.lef", edit(remove_lef_pins)),
     "netlist_pin_renamed": ("prach.v", edit(rename_in_netlist)),
     "netlist_direction_flipped": ("prach.v", edit(lambda text: substitute(
         rf"(\n\s*)output(\s+{PIN}\s*;)", r"\g<1>input\g<2>", text))),

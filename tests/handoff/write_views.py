@@ -41,6 +41,9 @@ PORTS = [
 CLOCKS = ("clk", "hclk")
 CORNERS = {"slow": 0.63, "typical": 0.70, "fast": 0.77}
 
+# Liberty views of each grade and mode, one for each corner
+VIEWS = ("prach", "prach_shift", "prach_1200", "prach_1200_shift")
+
 # Vertical M9 supply straps, x range in um
 STRAPS = {"VDD": (2.0, 3.6), "VSS": (4.1, 5.7)}
 
@@ -256,16 +259,16 @@ def main(folder):
     os.makedirs(folder, exist_ok=True)
     write_lef(os.path.join(folder, "prach.lef"))
     write_netlist(os.path.join(folder, "prach.v"))
-    for corner, voltage in CORNERS.items():
-        write_liberty(os.path.join(folder, f"prach_{corner}.lib"), f"prach_top_{corner}", voltage)
-        write_liberty(os.path.join(folder, f"prach_shift_{corner}.lib"), f"prach_top_shift_{corner}", voltage)
+    for view in VIEWS:
+        for corner, voltage in CORNERS.items():
+            write_liberty(os.path.join(folder, f"{view}_{corner}.lib"), f"{view.replace('prach', 'prach_top')}_{corner}", voltage)
     write_gds(os.path.join(folder, "prach.gds"))
 
     # Views that the check only reads for their header or compares as copies
     open(os.path.join(folder, "prach.spef"), "w").write('*SPEF "IEEE 1481-1998"\n*DESIGN "prach_top"\n')
     open(os.path.join(folder, "prach.scandef"), "w").write(
         "VERSION 5.8 ;\nDESIGN prach_top ;\n\nSCANCHAINS 0 ;\n\nEND SCANCHAINS\n\nEND DESIGN\n")
-    for name in ("prach_func.sdc", "prach_shift.sdc", "prach_flow.sdc"):
+    for name in ("prach_func.sdc", "prach_shift.sdc", "prach_1200_func.sdc", "prach_1200_shift.sdc", "prach_flow.sdc"):
         shutil.copyfile(os.path.join("constraints", name), os.path.join(folder, name))
     shutil.copy2(os.path.join("scripts", "setup_platform.sh"), os.path.join(folder, "setup_platform.sh"))
     print(f"write_views: wrote the views of {TOP} to {folder}")

@@ -86,6 +86,7 @@ module back_end_tb;
   logic [8:0]  ncs [2];
   logic [6:0]  nwin [2];
   logic [7:0]  threshold_factor [2];
+  logic [31:0] detection_floor [2] = '{32'd0, 32'd0};
 
   initial begin
     for (int f = 0; f < 2; f++) begin
@@ -131,6 +132,7 @@ module back_end_tb;
     .ncs                 (ncs[0]),
     .nwin                (nwin[0]),
     .threshold_factor    (threshold_factor[0]),
+    .detection_floor     (detection_floor[0]),
     .descriptor_valid    (descriptor_valid[0]),
     .descriptor_ready    (descriptor_ready[0]),
     .descriptor_occasion (descriptor_occasion[0]),
@@ -167,6 +169,7 @@ module back_end_tb;
     .ncs                 (ncs[1]),
     .nwin                (nwin[1]),
     .threshold_factor    (threshold_factor[1]),
+    .detection_floor     (detection_floor[1]),
     .descriptor_valid    (descriptor_valid[1]),
     .descriptor_ready    (descriptor_ready[1]),
     .descriptor_occasion (descriptor_occasion[1]),

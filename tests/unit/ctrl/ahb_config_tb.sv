@@ -61,6 +61,8 @@ module ahb_config_tb;
   logic [4:0]        short_list_len;
   logic [15:0][9:0]  short_roots;
   logic [15:0][9:0]  short_inverses;
+  logic [31:0]       long_floor;
+  logic [31:0]       short_floor;
 
   reset_sync core_reset (
     .clk         (clk),
@@ -129,7 +131,9 @@ module ahb_config_tb;
     .short_thr         (short_thr),
     .short_list_len    (short_list_len),
     .short_roots       (short_roots),
-    .short_inverses    (short_inverses)
+    .short_inverses    (short_inverses),
+    .long_floor        (long_floor),
+    .short_floor       (short_floor)
   );
 
   // ------------------------------------------------------------
@@ -242,6 +246,15 @@ module ahb_config_tb;
     return 0;
   endfunction
 
+  task automatic check_floors(input logic [31:0] long_value, input logic [31:0] short_value, input string what);
+    @(negedge clk);
+    if (long_floor !== long_value || short_floor !== short_value) begin
+      $display("ERROR floor outputs %s: %h %h, expected %h %h", what, long_floor, short_floor,
+               long_value, short_value);
+      errors++;
+    end
+  endtask
+
   // ------------------------------------------------------------
   // Reset sequences
   // ------------------------------------------------------------
@@ -318,7 +331,7 @@ module ahb_config_tb;
     // Address and size errors
     index = queued;
     push(1'b0, 12'h014, 32'd0);
-    push(1'b1, 12'h040, 32'd1);
+    push(1'b1, 12'h050, 32'd1);
     push(1'b0, 12'h140, 32'd0);
     push(1'b0, 12'h300, 32'd0);
     push(1'b0, 12'h008, 32'd0, 3'b001);
@@ -350,6 +363,18 @@ module ahb_config_tb;
     access(1'b0, 12'h028, 0, 1'b0, 32'd160, "LONG_THR read");
     access(1'b0, 12'h02c, 0, 1'b0, 32'd2, "LONG_LIST_LEN read");
     access(1'b0, 12'h030, 0, 1'b0, 32'd69, "SHORT_NCS read");
+
+    // Floors, every value in range
+    access(1'b0, 12'h040, 0, 1'b0, 32'h0, "LONG_FLOOR reset value");
+    access(1'b0, 12'h044, 0, 1'b0, 32'h0, "SHORT_FLOOR reset value");
+    access(1'b1, 12'h040, 32'hffff_ffff, 1'b0, 0, "LONG_FLOOR all ones");
+    access(1'b1, 12'h044, 32'h8000_0001, 1'b0, 0, "SHORT_FLOOR 0x80000001");
+    access(1'b0, 12'h040, 0, 1'b0, 32'hffff_ffff, "LONG_FLOOR read");
+    access(1'b0, 12'h044, 0, 1'b0, 32'h8000_0001, "SHORT_FLOOR read");
+    check_floors(32'hffff_ffff, 32'h8000_0001, "after writes");
+    access(1'b1, 12'h040, 32'h0001_2345, 1'b0, 0, "LONG_FLOOR 0x12345");
+    access(1'b0, 12'h044, 0, 1'b0, 32'h8000_0001, "SHORT_FLOOR kept");
+    check_floors(32'h0001_2345, 32'h8000_0001, "after a long write");
 
     // Root lists and their inverses
     access(1'b1, 12'h100, 32'd129, 1'b0, 0, "LONG_ROOT[0] 129");
@@ -388,14 +413,27 @@ module ahb_config_tb;
     access(1'b0, 12'h008, 0, 1'b0, 32'h103, "CTRL read");
     access(1'b1, 12'h020, 32'd50, 1'b1, 0, "LONG_NCS while enabled");
     access(1'b1, 12'h204, 32'd5, 1'b1, 0, "SHORT_ROOT while enabled");
+    access(1'b1, 12'h040, 32'd5, 1'b1, 0, "LONG_FLOOR while enabled");
+    access(1'b1, 12'h044, 32'd5, 1'b1, 0, "SHORT_FLOOR while enabled");
     access(1'b1, 12'h008, 32'h002, 1'b0, 0, "CTRL long disable");
     access(1'b0, 12'h008, 0, 1'b0, 32'h102, "CONFIGURED holds");
     access(1'b1, 12'h020, 32'd50, 1'b0, 0, "LONG_NCS once disabled");
+    access(1'b1, 12'h044, 32'd6, 1'b1, 0, "SHORT_FLOOR while the short format is enabled");
+    access(1'b1, 12'h040, 32'd7, 1'b0, 0, "LONG_FLOOR once disabled");
     long_idle = 1'b0;
     access(1'b1, 12'h020, 32'd60, 1'b1, 0, "LONG_NCS while not idle");
+    access(1'b1, 12'h040, 32'd8, 1'b1, 0, "LONG_FLOOR while not idle");
     access(1'b0, 12'h00c, 0, 1'b0, 32'h2, "FMT_STATUS not idle");
     long_idle = 1'b1;
     access(1'b0, 12'h020, 0, 1'b0, 32'd50, "LONG_NCS kept");
+    access(1'b0, 12'h040, 0, 1'b0, 32'd7, "LONG_FLOOR kept");
+    check_floors(32'd7, 32'h8000_0001, "after refused writes");
+    access(1'b1, 12'h008, 32'h000, 1'b0, 0, "CTRL short disable");
+    short_idle = 1'b0;
+    access(1'b1, 12'h044, 32'd9, 1'b1, 0, "SHORT_FLOOR while not idle");
+    short_idle = 1'b1;
+    access(1'b1, 12'h044, 32'd10, 1'b0, 0, "SHORT_FLOOR once idle");
+    check_floors(32'd7, 32'd10, "after the short write");
 
     // Sticky count errors
     @(negedge clk);
@@ -426,7 +464,24 @@ module ahb_config_tb;
     access(1'b0, 12'h004, 0, 1'b0, 32'h2, "STATUS sticky after core reset");
     access(1'b0, 12'h008, 0, 1'b0, 32'h0, "CTRL cleared by core reset");
     access(1'b0, 12'h020, 0, 1'b0, 32'h0, "LONG_NCS cleared by core reset");
+    access(1'b0, 12'h040, 0, 1'b0, 32'h0, "LONG_FLOOR cleared by core reset");
+    access(1'b0, 12'h044, 0, 1'b0, 32'h0, "SHORT_FLOOR cleared by core reset");
+    check_floors(32'h0, 32'h0, "after a core reset");
     access(1'b1, 12'h004, 32'h2, 1'b0, 0, "STATUS clear");
+
+    // Floor write whose handshake meets a core reset
+    access(1'b1, 12'h044, 32'h0000_0777, 1'b0, 0, "SHORT_FLOOR before the cut write");
+    index = queued;
+    push(1'b1, 12'h040, 32'h0000_0777);
+    fork
+      core_reset_pulse(16);
+    join_none
+    wait_all();
+    expect_result(index, 1'b1, 0, "LONG_FLOOR write cut by a core reset");
+    wait fork;
+    wait_core_ready();
+    access(1'b0, 12'h040, 0, 1'b0, 32'h0, "LONG_FLOOR after the cut write");
+    access(1'b0, 12'h044, 0, 1'b0, 32'h0, "SHORT_FLOOR cleared with the cut write");
 
     // Core reset during a root search
     index = queued;

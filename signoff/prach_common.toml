@@ -1,20 +1,15 @@
 # ==============================================================
-# prach_eco.toml  Sign-off of release 1.1, the floor ECO
+# prach_common.toml  Layout, macros and crossings of both grades
 # ==============================================================
-
-include = ["signoff/prach.limits.toml", "signoff/prach_eco.frozen.toml"]
-name    = "prach-eco"
-design  = "eco/design.json"
-patience = 4
 
 # --------------------------------------------------------------
 # Results of the flow
 # --------------------------------------------------------------
 
 [files]
-synth = "build/flow/results/asap7/prach/eco11/1_2_yosys.v"
-odb   = "build/flow/results/asap7/prach/eco11/6_final.odb"
-gds   = "build/flow/results/asap7/prach/eco11/6_final.gds"
+synth = "build/flow/results/asap7/prach/base/1_2_yosys.v"
+odb   = "build/flow/results/asap7/prach/base/6_final.odb"
+gds   = "build/flow/results/asap7/prach/base/6_final.gds"
 
 # --------------------------------------------------------------
 # Run-time platform without the withdrawn 256x128 shape
@@ -52,18 +47,6 @@ name  = "fakeregfile_64x64"
 lef   = "build/platform/asap7/lef/fakeregfile_64x64.lef"
 lib   = { typical = "build/platform/asap7/lib/NLDM/fakeregfile_64x64.lib" }
 model = ["tb/models/fakeregfile_64x64.v"]
-
-# --------------------------------------------------------------
-# Modes
-# --------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/prach_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/prach_shift.sdc"]
 
 # --------------------------------------------------------------
 # Scan, added after synthesis
@@ -111,35 +94,6 @@ from     = ["registers.response_rdata", "registers.response_error"]
 gated_by = ["registers.done"]
 reason   = "held stable by the core while done is high; hclk takes them only after the synchronised done"
 
-# --------------------------------------------------------------
-# Bench runs
-# --------------------------------------------------------------
-
-# The same runs with probes bound inside the design: root gates closed
-# in the idle window and open before their unit's first input, the
-# access handshake holding its data, and every macro role's read
-# latency. The sign-off bench may not reach inside the design, so these
-# count for mutants and coverage only.
-[[extra_bench]]
-top      = "prach_tb"
-files    = ["build/eco/tree/tb/ahb_master.sv", "build/eco/tree/tb/ingest_driver.sv",
-            "build/eco/tree/tb/report_monitor.sv", "build/eco/tree/tb/prach_tb.sv",
-            "build/eco/tree/tb/prach_probes.sv"]
-plusargs = [
-            "+test=workload +probes +cases=build/eco/tree/tests/cases",
-            "+test=latency +probes +cases=build/eco/tree/tests/cases",
-            "+test=basic +probes +cases=build/eco/tree/tests/cases",
-            "+test=shift_large +probes +cases=build/eco/tree/tests/cases",
-            "+test=shift_small +probes +cases=build/eco/tree/tests/cases",
-            "+test=list_max +probes +cases=build/eco/tree/tests/cases",
-            "+test=list_one +probes +cases=build/eco/tree/tests/cases",
-            "+test=mixed +probes +cases=build/eco/tree/tests/cases",
-            "+test=stall +probes +cases=build/eco/tree/tests/cases",
-            "+test=errors +probes +cases=build/eco/tree/tests/cases",
-            "+test=resets +probes +cases=build/eco/tree/tests/cases",
-            "+test=registers +probes +cases=build/eco/tree/tests/cases"
-]
-
 [power]
 mode    = "func"
 from_ns = "busy_start_ns"
@@ -181,32 +135,3 @@ input_ns = [0.0, 0.0]
 output_ns = [0.0, 0.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
-
-# --------------------------------------------------------------
-# Bounds of the ECO, from the patch's size
-# --------------------------------------------------------------
-
-# The patch adds 1,348 cells and removes 482; 2,049 nets lose their
-# wires and the 482 nets of the removed cells go (run 13). Run 12's
-# figure, 2,786, lay above its 2,349 routed nets by about its 482
-# removed ones, so the bound counts removed nets as rerouted, which
-# the run 12 bound of 2,420 did not. The cell bounds leave 10% for the timing
-# repair's buffers and delay cells; the net bound is the patch's
-# routed and removed nets plus 20% of the routed ones for the held
-# nets that the router releases and the repair's nets. No start cell
-# may move.
-[[goal]]
-figure = "cells_added"
-max    = 1480
-
-[[goal]]
-figure = "cells_removed"
-max    = 530
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max    = 2941

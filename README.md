@@ -13,23 +13,28 @@ withdraws the 256x128 shape.
 
 ![Routed layout](runs/prach_routed.png)
 
-The block has two releases. Release 1.0 (tag `v1.0`) is the frozen RTL
-taken to a routed GDS: run 8, `make signoff` from a clean checkout at
-commit 536ae06, gave **SIGNOFF PASS** at the level `prach` with every
-project check passing, and `signoff run signoff/prach.toml --release` on
-the same checkout gave SIGNOFF PASS too (release notes in
-doc/release-1.0.rst, causes and fixes in runs/r08_closure.rst). Release 1.1
-adds an absolute detection floor per format (LONG_FLOOR at 0x040,
-SHORT_FLOOR at 0x044), made as a functional ECO on the 1.0 routed database
-that is to keep the 1.0 pins, outline and supply layers (Terek-PRACH
-Specification, section 11; runs/r10_floor_eco.rst,
-runs/r11_floor_eco_timing.rst and runs/r12_floor_eco_signoff.rst). Release
-1.1 is signed off on its fourth layout, run 13 at commit e78ceba
-(release notes in doc/release-1.1.rst, tag `v1.1`; section Release 1.1).
+Release 2.0 is one new layout of the 1.1 function, closed at 1.2 GHz and
+signed off on the same routed database at two grades: `prach` at
+1.0625 GHz with the requirements' limits and `prach_1200` at 1.2 GHz. It
+keeps the outline, the pins in their order, the power grid with M8 and M9
+and the 24 macros of release 1.1. Its run records start at run 14
+(runs/r14_trial_833.rst).
 
-The picture is the flow's own drawing of run 8's routed database. The 1.0
-RTL is frozen and the outline fixed: die 262.224 x 165.510 um (43,400.7
-um2), core 257.904 x 161.190 um.
+## Releases
+
+Each release is built from its release commit, since a fresh clone
+carries no tags.
+
+| Release | Tag | Commit | Build | Record |
+|---|---|---|---|---|
+| 1.0, 1.0625 GHz | `v1.0` | 9779212 | `git checkout 9779212 && make signoff` | doc/release-1.0.rst, runs/r08_closure.rst |
+| 1.1, detection floor as an ECO on 1.0 | `v1.1` | 2a958ca | `git checkout 2a958ca && make signoff` (the 1.0 layout, then the ECO stages and both sign-offs) | doc/release-1.1.rst, runs/r13_floor_eco_signed_off.rst |
+| 2.0, 1.0625 and 1.2 GHz on one layout | -- | this branch | `make signoff` | runs/r14_trial_833.rst onwards |
+
+The function of 1.1 (LONG_FLOOR at 0x040, SHORT_FLOOR at 0x044) is part
+of the main RTL from release 2.0 on (Terek-PRACH Specification, sections
+3.6 and 5.7). The picture above is the flow's own drawing of run 8's
+routed database.
 
 ## Targets and results
 
@@ -107,22 +112,20 @@ The test command, which CI runs, is
 
     make ci
 
-It builds the run-time platform, runs the model's tests and the unit benches,
-runs `signoff run signoff/prach.toml --only lock,design,bench,coverage,mutants`,
-applies the 1.1 patches to a copy and runs its model, cases,
-`signoff run signoff/prach_eco.toml --only design,bench` and the planted
-copies of the fold assertion and the floor probe (`make ci-eco`),
-takes the flow through placement, runs `signoff run --early` on the placed
-database and holds the placement to the floorplan and scan targets. CI
-leaves out the flow's metric reports (`SKIP_REPORT_METRICS=1`), which
-change no database. In a clean clone with an empty home folder it took
-23 min 31 s at commit c50e061, with the ECO's router running beside it. Other
-targets: `make platform`, `make synth`, `make floorplan`, `make place`,
-`make cts`, `make grt`, `make route`, `make eco`, `make finish`,
-`make handoff`, `make report-risks`, `make check-floorplan`,
-`make check-shape`, `make picture`, and for release 1.1 `make eco-tree`,
-`make eco-synth`, `make eco-patch`, `make eco-apply`, `make eco-route`,
-`make eco-repair`, `make eco-finish`, `make eco-checks`, `make eco-trial`.
+It builds the run-time platform, runs the model's tests and the unit
+benches, the planted-fault tests of the project's checks and hand-off
+views, `signoff run signoff/prach.toml --only
+lock,design,bench,coverage,mutants` and the lock of `prach_1200`. Beside
+them it takes the flow through placement at 833 ps, then runs `signoff run
+--early` on the placed database for both grades, holds the placement to
+the floorplan and scan targets (`make check-floorplan`) and the
+synthesized netlist to every duplicated register (`make check-copies`,
+with its planted faults). CI leaves out the flow's metric reports
+(`SKIP_REPORT_METRICS=1`), which change no database. Other targets: `make
+platform`, `make synth`, `make floorplan`, `make place`, `make cts`, `make
+grt`, `make route`, `make eco`, `make finish`, `make handoff`, `make
+report-risks`, `make report-units`, `make check-floorplan`, `make
+check-shape`, `make picture`.
 
 Required tools, all installed on the build machine: OpenROAD-flow-scripts
 (`$FLOW_HOME`) with OpenROAD and Yosys, Verilator, Icarus Verilog, KLayout,
