@@ -12,7 +12,8 @@ failing case were kept. The first review gave R1 to R12, and a second review
 of the plan gave R13 to R17. R18 covers a later change of the architecture,
 the short window sets moved from flip-flops into macros. E1 to E5 are the
 review of release 1.1, the detection floor made as an ECO on the release 1.0
-layout. A blocking fault
+layout. G1 to G3 are the review of release 2.0, one layout closed at
+1.2 GHz and signed off at 1.0625 and 1.2 GHz. A blocking fault
 stops the block from working or signing off, a serious one misses a
 requirement in some case, and a minor one is a wrong figure or rule that fails
 nothing alone.
@@ -254,3 +255,38 @@ The findings are listed below.
        more than 8 um away, and joins a chain of that branch.
      - floor cases in the basic, registers and resets runs with the format
        running; scan shift through every chain of the ECO database
+   * - G1
+     - The allowance for added depth on the short-occasion path was taken
+       from the 1.0 bench figure (1,343 cycles). 130 added cycles would
+       pass the bench at 1,473 while the derivation's worst case, with 64
+       windows, would pass 1,500.
+     - minor
+     - The allowance comes from the derivation of the Terek-PRACH
+       Specification, section 3.5, whose worst case is 1,399 cycles, so at
+       most 101 cycles may be added on that path. The floor compare takes
+       no stage. Release 2.0 adds no cycle on the path: the duplicated
+       operand registers load in parallel with the register they copy.
+     - the specification's latency derivation; the bench's latency run at
+       both grades (1,343 cycles in the sign-off of each grade)
+   * - G2
+     - The 48 chains were read as 16,800 places. The ``hclk`` flip-flops
+       fill a chain of their own, so 3,200 added ``clk`` flip-flops would
+       put 16,507 on 47 chains, 351.2 on average.
+     - minor
+     - The ceiling is per domain: 47 x 350 = 16,450 ``clk`` flip-flops.
+       The floorplan check reports each domain's flip-flops against the
+       places of its own chains.
+     - ``make check-floorplan`` on the placed database (run 14: 13,385
+       ``clk`` flip-flops of 16,450 places); scan shift through every
+       chain of the final netlist (``make check-scan``)
+   * - G3
+     - Two copies of ``x_held`` with the same D, enable, reset and clock
+       are merged by synthesis, so the next run would show the same fanout
+       and equivalence could not notice.
+     - minor
+     - Each copy's process carries a keep attribute (on the declaration
+       the front end gives it to the wire only), and ``make check-copies``
+       finds every bit of every kept copy in each multiplier of the
+       synthesized netlist.
+     - ``make check-copies`` and ``make test-check-copies`` in CI and in
+       the trial's record (run 14)

@@ -11,6 +11,11 @@ FLOW_VARIANT=trial ORFS_ARGS="NUM_CORES=8"` at commit 2a958ca with the
 tree; those changes landed in the next commit. Synthesis took 4 min 25 s
 and the flow to a placed database 29 min.
 
+The flow takes ABC's delay target from the first `set clk_period` line
+of the SDC, which now names the grade's variable, so the trial's
+synthesis ran with no delay target (its clock_period.txt is empty). The
+flow settings give the target, 833 ps, from the next run on.
+
 Synthesis gave 109,701 cells with 13,479 flip-flops and six clock gates.
 Placement holds 113,818 standard cells, 6.7% of them SLVT.
 
