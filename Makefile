@@ -47,6 +47,7 @@ all: place
 include mk/checks.mk
 include mk/handoff.mk
 include mk/copies.mk
+include mk/reports.mk
 
 # --------------------------------------------------------------
 # Technology set-up

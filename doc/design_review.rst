@@ -262,12 +262,12 @@ The findings are listed below.
        windows, would pass 1,500.
      - minor
      - The allowance comes from the derivation of the Terek-PRACH
-       Specification, section 3.5, whose worst case is 1,399 cycles, so at
+       Specification, section 3.5, whose worst case was 1,399 cycles, so at
        most 101 cycles may be added on that path. The floor compare takes
-       no stage. Release 2.0 adds no cycle on the path: the duplicated
-       operand registers load in parallel with the register they copy.
+       no stage. Release 2.0 adds three cycles on the path, one in each of
+       the tail's twiddle multipliers, and the derivation gives 1,402.
      - the specification's latency derivation; the bench's latency run at
-       both grades (1,343 cycles in the sign-off of each grade)
+       both grades (1,346 cycles)
    * - G2
      - The 48 chains were read as 16,800 places. The ``hclk`` flip-flops
        fill a chain of their own, so 3,200 added ``clk`` flip-flops would

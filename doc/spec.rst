@@ -227,16 +227,16 @@ one half, and the format and antenna travel with the samples.
 The head latency H runs from a frame's first input sample to its first
 output sample. It is the two feedback delays plus the head's pipeline
 registers, which are one entry register, one register in each of the two
-butterflies and four in the twiddle multiplier::
+butterflies and five in the twiddle multiplier::
 
-    H = 512 + 256 + 1 + 2 + 4 = 775 cycles
+    H = 512 + 256 + 1 + 2 + 5 = 776 cycles
 
 The tail latency is counted the same way from a block's first input sample
 to its first output sample. Its delays are 128 + 64 + ... + 1 = 255 samples,
-and it has one entry register, eight butterfly registers and four
+and it has one entry register, eight butterfly registers and five
 registers in each of its three twiddle multipliers::
 
-    TAIL_LATENCY = 255 + 1 + 8 + 12 = 276 cycles
+    TAIL_LATENCY = 255 + 1 + 8 + 15 = 279 cycles
 
 The fixed latencies of the pipeline are given below.
 
@@ -247,8 +247,8 @@ root generator         5        start to the first reference sample
 twiddle ROM            2        angle to registered cosine and sine
 correlator             9        start to the first output sample, root generator
                                 included
-IFFT head (H)          775      first input sample to first output sample
-IFFT tail              276      first input sample of a block to its first output
+IFFT head (H)          776      first input sample to first output sample
+IFFT tail              279      first input sample of a block to its first output
 =====================  =======  ==================================================
 
 3.3 Scheduling
@@ -336,16 +336,16 @@ Step                                                               Cycles
 ingest commit, grant and correlator start                               4
 correlator, root generator included                                     9
 four frames into the tail, first sample to last                     1,023
-tail, last sample in to last sample out                               276
+tail, last sample in to last sample out                               279
 last accumulator pass, 64 window tests, end record at the port        87
-total                                                               1,399
+total                                                               1,402
 =================================================================  ======
 
 The first four figures are counted from the design. The last was
 measured on the back-end unit testbench, from the last fourth-pass
 sample at the accumulator input to the end record on ``rpt_valid``. The
 window tests take one cycle each, so the step is one cycle shorter for each
-window fewer. The margin is 101 cycles. The detection floor adds no cycle,
+window fewer. The margin is 98 cycles. The detection floor adds no cycle,
 because it is folded into the limit before the first window test
 (section 3.6).
 

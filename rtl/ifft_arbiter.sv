@@ -3,7 +3,7 @@
 // ============================================================
 
 module ifft_arbiter #(
-  parameter int HEAD_LATENCY              = 774,
+  parameter int HEAD_LATENCY              = 776,
   parameter int LONG_CORRELATOR_LATENCY   = 8,
   parameter int SHORT_CORRELATOR_LATENCY  = 8
 ) (

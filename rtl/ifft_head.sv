@@ -14,8 +14,8 @@ module ifft_head (
   input  logic [1:0]  in_antenna,
   input  logic        in_buffer,
 
-  // First output HEAD_LATENCY = 775 cycles after the first input (768
-  // of delay, one entry, two butterfly and four multiplier registers).
+  // First output HEAD_LATENCY = 776 cycles after the first input (768
+  // of delay, one entry, two butterfly and five multiplier registers).
   // The four quarters follow back to back, each with out_frame_start.
   output logic        out_valid,
   output logic [31:0] out_sample,
@@ -33,7 +33,7 @@ module ifft_head (
 
   // Offsets count cycles from the entry register to each unit input
   localparam int FRAME           = 1024;
-  localparam int TWIDDLE_LATENCY = 4;
+  localparam int TWIDDLE_LATENCY = 5;
   localparam int LOOKUP_LEAD     = 3;
   localparam int OFFSET_STAGE_1  = 0;
   localparam int OFFSET_STAGE_2  = OFFSET_STAGE_1 + 512 + 1;

@@ -16,7 +16,7 @@ module ifft_tail (
   input  logic        in_buffer,
   input  logic [1:0]  in_quarter,
 
-  // First output TAIL_LATENCY = 276 cycles after the first input, then
+  // First output TAIL_LATENCY = 279 cycles after the first input, then
   // the other 255 without a gap, in bit-reversed order
   output logic        out_valid,
   output logic [31:0] out_sample,
@@ -35,7 +35,7 @@ module ifft_tail (
 
   // Offsets count cycles from the entry register to each unit input
   localparam int BLOCK            = 256;
-  localparam int TWIDDLE_LATENCY  = 4;
+  localparam int TWIDDLE_LATENCY  = 5;
   localparam int LOOKUP_LEAD      = 3;
   localparam int OFFSET_STAGE_1   = 0;
   localparam int OFFSET_STAGE_2   = OFFSET_STAGE_1 + 128 + 1;

@@ -12,7 +12,7 @@ module ifft_twiddle #(
   input  logic [$clog2(LENGTH)-1:0] lookahead_position,
 
   // Quarter m, index n: times exp(+j*2*pi*e*n/LENGTH), e = 0, 2, 1, 3.
-  // Quarter 0 passes unchanged. Latency 4.
+  // Quarter 0 passes unchanged. Latency 5.
   input  logic [31:0]               in_sample,
   output logic [31:0]               out_sample
 );

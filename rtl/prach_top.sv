@@ -44,7 +44,7 @@ module prach_top (
 
   // Values of the head and correlator latencies; the tail schedule
   // check below fails if they drift from the units.
-  localparam int HEAD_LATENCY             = 775;
+  localparam int HEAD_LATENCY             = 776;
   localparam int LONG_CORRELATOR_LATENCY  = 9;
   localparam int SHORT_CORRELATOR_LATENCY = 9;
 

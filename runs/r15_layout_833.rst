@@ -45,3 +45,29 @@ The north-east region, which the trial put at 60.2%, reads 57.1%. The
 early sign-off (`signoff run --early` on 3_place.odb) passed lock,
 placement, exceptions, constrained and sdc for both `prach` and
 `prach_1200`.
+
+Clock tree and global route
+===========================
+
+After the clock tree and its repair the slow corner read::
+
+    wns max -19.44    tns max -146.05
+
+Global routing left no overflow (23.6% of the resources used). Its
+timing repair started at -67.4 ps over 670 endpoints, every one of them
+in a twiddle multiplier's partial products, and stalled there for most of
+its 2,000 passes (21 min)::
+
+       0* | ... | -67.369 | -11895.0 | -12200.5 | 670 | tail.twiddle_1.multiplier.product_qq[1][17]
+    final | ... | -40.662 |  -2786.9 |   -904.9 |  43 | tail.twiddle_1.multiplier.y[0]
+
+The 16x4 partial products take about 23 cells after the operand
+register, which placement's wire estimates had just met and the global
+routes did not. The last worst endpoint, the saturated output, starts at
+real_low with 640 ps of adder and saturation logic and lost 89 ps to the
+clock tree (launch 449.6 ps, capture 360.8 ps on the placement
+estimates of the routed database).
+
+The run was stopped at the start of detailed routing, since timing was
+40 ps short at global route. The next run gives the multiplier one more
+stage (run 16).

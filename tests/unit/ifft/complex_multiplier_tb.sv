@@ -7,7 +7,7 @@
 module complex_multiplier_tb;
 
   localparam int MAXIMUM_VECTORS = 8192;
-  localparam int LATENCY         = 4;
+  localparam int LATENCY         = 5;
 
   logic clk = 1'b0;
 

@@ -21,8 +21,8 @@ sys.path.insert(0, str(ROOT))
 
 from model import prach_model as pm  # noqa: E402
 
-HEAD_LATENCY = 775
-TAIL_LATENCY = 276
+HEAD_LATENCY = 776
+TAIL_LATENCY = 279
 LONG_FRAME = 1024
 BLOCK = 256
 LONG = 0
