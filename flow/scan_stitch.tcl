@@ -2,9 +2,10 @@
 # scan_stitch.tcl  Scan chains by clock branch and placement
 # ==============================================================
 
-# Chains stay within one clock branch, hold at most 350 flip-flops and
-# are ordered along horizontal stripes of the placement, alternating
-# direction. SDFH has only QN, so every chain inverts.
+# Chains stay within one clock branch where the scan ports allow, hold
+# at most 350 flip-flops and are ordered along horizontal stripes of the
+# placement, alternating direction. SDFH has only QN, so every chain
+# inverts.
 set chain_limit  350
 set stripe       10.8
 
@@ -66,6 +67,7 @@ foreach inst [$block getInsts] {
     lappend gate_branches "clk/[$inst getName]"
   }
 }
+set branch_of {}
 set flops [dict create clk {}]
 foreach branch [lsort $gate_branches] {
   dict set flops $branch {}
@@ -79,6 +81,7 @@ foreach inst [$block getInsts] {
     utl::error FLW 943 "Scan flip-flop $name has no clock"
   }
   set branch [clock_branch $inst [dict get $domain_of $name]]
+  dict set branch_of $name $branch
   if {![dict exists $flops $branch]} {
     utl::error FLW 952 "Scan flip-flop $name is on an unknown clock branch $branch"
   }
@@ -168,6 +171,58 @@ dict for {domain members} $flops {
   dict set needed $domain [expr {int(ceil($count / double($chain_limit)))}]
 }
 set spare [expr {$chain_count - [tcl::mathop::+ {*}[dict values $needed]]}]
+
+# Where each branch's last part-filled chain leaves too few ports, two
+# branches of one clock share chains, the pair that saves a chain with
+# the fewest flip-flops first. Each keeps its own order, so a chain
+# crosses between them at one hop, whose hold the flow repairs with
+# scan_en free like every other shift path.
+set members_of {}
+dict for {domain members} $flops { dict set members_of $domain [list $domain] }
+while {$spare < 0} {
+  set best {}
+  set best_size 0
+  set names [dict keys $flops]
+  foreach first $names {
+    foreach second $names {
+      if {[string compare $first $second] >= 0} continue
+      if {[lindex [split $first /] 0] ne [lindex [split $second /] 0]} continue
+      set size [expr {[llength [dict get $flops $first]] + [llength [dict get $flops $second]]}]
+      set saving [expr {[dict get $needed $first] + [dict get $needed $second] - int(ceil($size / double($chain_limit)))}]
+      if {$saving > 0 && ($best eq {} || $size < $best_size)} {
+        set best [list $first $second]
+        set best_size $size
+      }
+    }
+  }
+  if {$best eq {}} break
+  lassign $best first second
+  set pool "$first+$second"
+  set merged {}
+  set merged_units {}
+  set merged_needed {}
+  set merged_members {}
+  dict for {domain members} $flops {
+    if {$domain eq $second} continue
+    if {$domain eq $first} {
+      dict set merged $pool [concat $members [dict get $flops $second]]
+      dict set merged_units $pool [concat [dict get $units $first] [dict get $units $second]]
+      dict set merged_needed $pool [expr {int(ceil($best_size / double($chain_limit)))}]
+      dict set merged_members $pool [concat [dict get $members_of $first] [dict get $members_of $second]]
+    } else {
+      dict set merged $domain $members
+      dict set merged_units $domain [dict get $units $domain]
+      dict set merged_needed $domain [dict get $needed $domain]
+      dict set merged_members $domain [dict get $members_of $domain]
+    }
+  }
+  set flops $merged
+  set units $merged_units
+  set needed $merged_needed
+  set members_of $merged_members
+  set spare [expr {$chain_count - [tcl::mathop::+ {*}[dict values $needed]]}]
+  utl::info FLW 954 "Branches [join [dict get $members_of $pool] { and }] share [dict get $needed $pool] chains"
+}
 if {$spare < 0} {
   utl::error FLW 946 "$total flip-flops need [expr {$chain_count - $spare}] chains of $chain_limit, the block has $chain_count"
 }
@@ -201,8 +256,15 @@ proc unit_key {unit stripe} {
 set chains {}
 set chain_domain {}
 dict for {domain domain_units} $units {
-  set keyed [lmap unit $domain_units {list {*}[unit_key $unit $stripe] $unit}]
-  set ordered [lmap entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {lindex $entry 2}]
+  set ordered {}
+  foreach branch [dict get $members_of $domain] {
+    set keyed {}
+    foreach unit $domain_units {
+      if {[dict get $branch_of [[lindex $unit 0] getName]] ne $branch} continue
+      lappend keyed [list {*}[unit_key $unit $stripe] $unit]
+    }
+    lappend ordered {*}[lmap entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {lindex $entry 2}]
+  }
 
   set count [dict get $allotted $domain]
   set size [llength [dict get $flops $domain]]
