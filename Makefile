@@ -177,12 +177,13 @@ test-unit:
 # --------------------------------------------------------------
 
 # The function at the 1.0625 GHz grade. The 1.2 GHz grade runs the
-# same RTL and bench; its lock is compared here and its bench runs in
-# its sign-off.
+# same RTL and bench; here its lock and design file are read, and its
+# bench runs in its sign-off. Out of the project's folder the lock has
+# nothing to compare, and a run that judges nothing fails.
 signoff-function:
 	$(SIGNOFF) run signoff/prach.toml --only lock,design,bench,coverage,mutants \
 	  --out $(BUILD)/signoff/function -j $(SIGNOFF_JOBS)
-	$(SIGNOFF) run signoff/prach_1200.toml --only lock --out $(BUILD)/signoff/function_1200
+	$(SIGNOFF) run signoff/prach_1200.toml --only lock,design --out $(BUILD)/signoff/function_1200
 
 # The whole sign-off: one layout to GDS and its hand-off views, then
 # both grades side by side, each with the sign-off command and the

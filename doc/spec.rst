@@ -352,14 +352,16 @@ because it is folded into the limit before the first window test
 The derivation follows the pipeline depths stated in this section, and
 changes with them. Every cycle that is added between the last beat and the
 end record, for the 1.2 GHz grade or any other reason, is taken from this
-margin, so at most 101 cycles can be added on the short-occasion path. The allowance comes from the derivation at
-NWIN = 64 and not from the bench figure below, which has fewer windows. A
-stage added to the floor compare would be one of these cycles.
+margin. Against the derivation of release 1.1, 1,399 cycles, at most 101
+cycles could be added on the short-occasion path for the 1.2 GHz grade.
+The allowance comes from the derivation at NWIN = 64 and not from the
+bench figure below, which has fewer windows. A stage added to the floor
+compare would be one of these cycles. Release 2.0 takes three of them,
+one in each of the tail's twiddle multipliers (section 8).
 
-The latency run of the sign-off bench check measured 1,343 cycles
+The latency run of the sign-off bench check measured 1,346 cycles
 (``FIGURE short_latency_cycles``) with NWIN = 8, which is the derivation
-less 56 window tests. It measured the same figure for an occasion followed
-by a second short occasion.
+less 56 window tests, at both grades. Release 1.1 measured 1,343.
 
 The short peak detector takes each final profile value as the accumulator
 produces it in the fourth antenna's pass, and keeps each window's maximum
@@ -763,10 +765,15 @@ flip-flops are swapped in. The growth over run 1 is the twiddle
 multipliers' operand registers and four-bit product slices (section 8).
 
 The detection floor adds 74 flip-flops, the 64 floor register bits and the
-fold's five flip-flops in each peak detector (section 3.6), so the RTL holds
-13,427 flip-flops. In the release 1.1 layout (run 13) the change added
-1,394 cells, its repair included, and removed 482, leaving 117,787 standard
-cells with 15,629.3 um2 of cell area.
+fold's five flip-flops in each peak detector (section 3.6), so the RTL of
+release 1.1 holds 13,427 flip-flops. In the release 1.1 layout (run 13) the
+change added 1,394 cells, its repair included, and removed 482, leaving
+117,787 standard cells with 15,629.3 um2 of cell area.
+
+For the 1.2 GHz grade each twiddle multiplier has a second copy of its
+operand register (32 flip-flops) and one more stage (416 flip-flops), so
+the four multipliers add 1,792 and the synthesized netlist of release 2.0
+holds 15,223 flip-flops (run 16).
 
 The cell count is set against the estimate below, in the estimate's groups.
 The measured figures by unit come from synthesis of each unit alone, with
@@ -1122,11 +1129,15 @@ The block has full scan with 48 chains, a count that the scan ports fix
 (S = 48). Each chain holds at most 350 flip-flops, all of one clock domain.
 The ``hclk`` flip-flops fill a chain of their own, on the highest scan
 port, so the ``clk`` flip-flops have 47 chains and at most
-47 x 350 = 16,450 places. The flow also keeps each chain within one clock
-branch, that of a root gate or of the ungated ``clk``, so each ``clk``
-branch takes a whole number of chains, and those chains together must fit
-in 47. Flip-flops added for the 1.2 GHz grade join the same chains. The RTL
-holds 13,427 flip-flops (section 6).
+47 x 350 = 16,450 places. The flow keeps each chain within one clock
+branch, that of a root gate or of the ungated ``clk``, where the ports
+allow, so that no shift path carries the skew between gated subtrees into
+hold. When the branches' part-filled chains need more than 47, the two
+branches of ``clk`` whose sharing saves a chain with the fewest
+flip-flops share their chains, each in its own order, so a chain crosses
+between them at one hop, whose hold the flow repairs. Release 2.0 holds
+15,223 flip-flops (section 6), and the accumulator and short-path
+branches share five chains.
 
 Chains are stitched by placement. The kit's scan flip-flop has only an
 inverted output, so the chains invert. Clock gates take ``scan_en`` as
