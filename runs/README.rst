@@ -16,7 +16,10 @@ gives the third layout's slack on the repair stage's own extraction, and
 as DRC the router's markers; its sign-off verdicts are in its record.
 Run 13 gives the fourth layout's slack on the repair stage's own
 extraction, the router's markers, and its area from the sign-off; its
-sign-off verdicts are in its record.
+sign-off verdicts are in its record. Runs 14 to 16 are release 2.0 and
+give timing at 833 ps, the 1.2 GHz grade: run 14 after the placement
+repair, run 15 after the global route's repair, run 16 in its record,
+by grade. Their area is the placed database's.
 
 ===  ==============================  ========  =========  ======  ========  =====  ==========  ==========================================
 Run  Stage reached                   WNS (ps)  TNS (ps)   Hold    Overflow  DRC    Area (um2)  Outcome
@@ -34,6 +37,9 @@ Run  Stage reached                   WNS (ps)  TNS (ps)   Hold    Overflow  DRC 
 11   release 1.1 ECO, routed twice   -114.86   -1,869.2   -9.26   --        0      --          fold moved off the start path; repair open
 12   release 1.1 ECO, GDS, sign-off  +5.72     0.0        +6.52   --        0      --          timing met; lvs, routing, ports, clock slew
 13   release 1.1 ECO, GDS, sign-off  +9.99     0.0        +5.53   --        0      15,629      every check passes; 1.1 signed off
+14   2.0 trial, placement, 833 ps    -19.7     -44.6      --      --        --     15,210      x_held fanout in the twiddle products
+15   2.0, global route, 833 ps       -40.7     -2,786.9   --      0         --     not kept    16x4 products; multiplier takes a stage
+16   2.0, routed, GDS, both grades   see 16    see 16     see 16  0         see 16 14,660      record r16_layout_833.rst
 ===  ==============================  ========  =========  ======  ========  =====  ==========  ==========================================
 
 The area of run 1 is before scan, that of run 2 after the scan swap, and

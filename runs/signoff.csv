@@ -19,24 +19,3 @@ prach,setup_slack_ns,0.009986
 prach,synth_cells,106938
 prach,timed_endpoints,70647
 prach,wire_length_um,655939
-prach-eco,bench_busy_end_ns,59825.3
-prach-eco,bench_busy_start_ns,5427.06
-prach-eco,bench_cycles,65669
-prach-eco,bench_idle_end_ns,5394.5
-prach-eco,bench_idle_start_ns,1630.5
-prach-eco,bench_ifft_busy_pct,99.2
-prach-eco,bench_short_latency_cycles,1343
-prach-eco,cell_area_um2,15629.3
-prach-eco,core_area_um2,41571.5
-prach-eco,die_area_um2,43400.7
-prach-eco,excepted_endpoints,41791
-prach-eco,exceptions,11
-prach-eco,hold_slack_ns,0.006787
-prach-eco,max_delays_ns,20.351
-prach-eco,multicycles,3
-prach-eco,period_ns,0.941
-prach-eco,power_mw,186.632
-prach-eco,setup_slack_ns,0.009986
-prach-eco,synth_cells,109677
-prach-eco,timed_endpoints,71017
-prach-eco,wire_length_um,699617

@@ -150,21 +150,19 @@ Python 3 with NumPy, and the project's sign-off command `signoff`. Only
 
 ## Sign-off
 
-`make signoff` runs `make signoff-base` for release 1.0 and then
-`make signoff-eco` for release 1.1. `make signoff-base` rebuilds the flow to GDS (stages whose inputs are unchanged
-in content are kept), writes the hand-off views (`make handoff`: GDS,
-abstract LEF, Liberty at three corners, netlist, scan definition, SPEF,
-standalone SDC by mode, set-up script and a manifest, held to each other
-by `make handoff-check`), reports the known risks' paths
-(`make report-risks`), runs `signoff run signoff/prach.toml` and the
-project's own checks beside it. `make signoff-eco` runs the ECO stages on
-the 1.0 database, compares the committed frozen-layout exceptions with the
-ECO's change lists (`make eco-frozen`), writes the 1.1 hand-off views into
-`build/handoff_eco` and runs `signoff run signoff/prach_eco.toml` beside
-the same project checks on the ECO database, with the patched RTL and
-bench (`make eco-checks`). Only `signoff`'s verdict `SIGNOFF PASS`
-counts as sign-off. The own checks, each with a `test-` target that plants a
-fault and must see the check fail:
+`make signoff` builds the one layout to GDS (a stage whose inputs are
+unchanged in content is kept, and the flow's make is not called for it),
+writes the hand-off views (`make handoff`: GDS, abstract LEF, netlist,
+scan definition, SPEF, SDC by grade and mode, Liberty by grade, corner
+and mode, set-up script and a manifest, held to each other by `make
+handoff-check`), reports the known risks' paths at both grades (`make
+report-risks`), and then runs both grades side by side (`make
+signoff-grade GRADE=prach` and `GRADE=prach_1200`). Each grade runs
+`signoff run signoff/<grade>.toml` beside the project's own checks at its
+clock, in folders of its own; both only read the final database. Only
+`signoff`'s verdict `SIGNOFF PASS` counts as sign-off. The own checks,
+each with a `test-` target that plants a fault and must see the check
+fail:
 
 | Target | Measures | Limit |
 |---|---|---|
@@ -172,9 +170,10 @@ fault and must see the check fail:
 | `check-reset-x` | four-state reset simulation of the RTL | no control output unknown |
 | `check-idle-power` | cell power in the workload's idle and sustained windows | at most 15% |
 | `check-cells` | SLVT share of cells | at most 32% |
-| `check-clocks` | insertion delay, port registers and macros against the mean arrival | 47 ps at port registers |
+| `check-clocks` | insertion delay, port registers and macros against the mean arrival | 5% of the grade's period at port registers (47 and 41.7 ps) |
 | `check-read-latency` | probe runs on the RTL and the final netlist: read latency of every macro role | one cycle, as on the RTL |
-| `check-floorplan` | utilization, density by region, pins, macros, chains, layers | the specification's |
+| `check-floorplan` | frozen outline, density by region, pins, macros, chains and each domain's chain places, layers | the specification's |
+| `check-copies` | every bit of every kept register copy in the synthesized netlist | all present |
 | `check-shape` | withdrawn 256x128 shape in platform and netlists | absent |
 
 The block is one flat level with no hardened partition, so flat timing
