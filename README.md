@@ -36,7 +36,31 @@ of the main RTL from release 2.0 on (Terek-PRACH Specification, sections
 3.6 and 5.7). The picture above is the flow's own drawing of run 8's
 routed database.
 
-## Targets and results
+## Release 2.0: state
+
+Release 2.0 is not signed off yet. What stands, with the run that gave it:
+
+| Item | Target | State |
+|---|---|---|
+| Function of 1.1 in the main RTL, locked bench | design, bench, coverage, mutants pass | pass on the RTL of commit 7f7de48 (`make signoff-function`: bench 16 of 16, coverage lines 99.1%, mutants 90.0%, control 100.0%); `prach_1200` design and bench pass at 0.833 ns |
+| Short-occasion latency | at most 1,500 cycles | 1,346 cycles in the bench at both grades; derivation 1,402 (Specification, section 3.5) |
+| IFFT busy | at least 95% | 99.19% at 0.941 ns, 99.2% at 0.833 ns |
+| Trial at 833 ps, 1.1 RTL | failing endpoints by unit | run 14: -19.7 ps after the placement repair, every miss in a twiddle multiplier |
+| Duplicated registers (review case G3) | every copy in the netlist | `make check-copies` PASS, 8 of 8 copies (runs 15 and 16) |
+| Placed timing at 833 ps | within 42 ps | +0.07 ps (run 15), -31.7 ps (run 16) |
+| `clk` flip-flops (review case G2) | at most 16,450 on 47 chains | 15,129 (run 16), 48 chains, longest 335 |
+| Floorplan and scan check | pass | pass on run 16's placed database, density worst 57.1% |
+| Timing at global route, 833 ps | met | -63.9 ps (run 16); run 15 -40.7 ps |
+| Layout, both sign-offs, project checks at both grades | SIGNOFF PASS | run 16 in progress; see its record |
+
+The 1.2 GHz grade misses at global route in both layouts so far. In run
+15 the 16x4 partial products set the miss, and the multiplier took one
+more stage. In run 16 the new stage's four-operand sum maps to 26 cells,
+and the clock tree skews the tail's multiplier registers by 64 to 89 ps
+(runs/r15_layout_833.rst, runs/r16_layout_833.rst). At 941 ps the same
+paths hold about 44 ps of slack.
+
+## Release 1.0: targets and results
 
 The table sets each target of the requirements against the figure of run 8,
 release 1.0 (`make signoff` at commit 536ae06, sign-off command and project
@@ -182,22 +206,30 @@ whole layout flat.
 
 ## Open items
 
-Nothing is open in `signoff/pending` for release 1.0 or release 1.1.
+Release 2.0 is open: the 1.2 GHz grade misses timing at global route
+(run 16), and neither grade has yet been signed off on a 2.0 database.
 What is left as a limitation:
 
 - The macro Liberty views are typical only, derated by 10% at each corner,
   so every figure through a macro is an estimate.
-- Release 1.1 was signed off from its separate make targets on one build
-  folder (run 13); `make signoff` as one command on an empty build folder
-  was not run for it.
+- `make signoff` has not run as one command on an empty build folder for
+  release 1.1 or 2.0.
 - In 1.1, shift-mode setup at the slow corner is +25.9 ps against +96.5 ps
-  in 1.0, and wire length grew by 43,677 um (6.7%) on M3 to M7; neither was
-  traced to its paths or nets (run 13).
-- The ECO's routing holds every other net fixed and releases the held
-  nets that block a new pin; each round is a scratch session with a
-  pin-access step of 2 to 5 minutes (run 11).
+  in 1.0. `make report-shift-paths` on the 1.1 database shows that all ten
+  worst shift paths are `hclk`-to-`clk` crossings under the 941 ps bound,
+  from the AHB address register to the register read data, with 586 of
+  883 ps of their data delay in cells that the 1.1 ECO added. The 1.0
+  database was not rebuilt to compare. The growth of wire length in 1.1
+  was not traced.
 - The flow's own final report gives a vectorless static drop of 4.00% on
   VDD. It is an artefact of that analysis, not a weak spot of the grid: the
   sign-off's analysis puts 1.3 mV on the same node (doc/integration.rst,
-  section 7.2). The same report gives 5.11% on VSS on both releases (run
-  13); that point was not located.
+  section 7.2). The same report gives 5.11% on VSS on both releases.
+  `make report-drop` on the 1.1 database places it on the M1 VSS rail
+  0.27 um below the VDD point, in the tail's twiddle multiplier, 2.2 um
+  past the last via stack of a rail whose stacks lie 5.4 um apart as
+  everywhere else. The analysis drives those XNOR cells at 26 to 32
+  toggles per clock period; held to one toggle a period, the node reads
+  2.65 mV and the worst node anywhere 1.23%. It is an artefact of the
+  analysis's default activity, not a weak spot, and the grid is kept. It
+  was not yet located on a 2.0 database.
