@@ -85,8 +85,7 @@ Release 1.0 was the first layout, and release 1.1 added the floor to it as
 an ECO. Both can still be built from their release commits (9779212 and
 2a958ca). Figures below name the run that gave them. Run 8 is the sign-off
 run of release 1.0 (commit 536ae06), and run 13 that of release 1.1. The
-2.0 figures of run 16 are given in the README and the Terek-PRACH Release
-2.0 Notes. Each hand-off states the run and the commit that made it in its
+2.0 figures of run 16 are given in the README and the run records. Each hand-off states the run and the commit that made it in its
 manifest (section 10).
 
 
@@ -182,8 +181,7 @@ core period, which is 47 ps at 1.0625 GHz and 41.7 ps at 1.2 GHz. The
 Liberty views carry the insertion as clock-tree path arcs and as part of
 each port arc, so the chip's static timing sees it without further input.
 Fast-corner insertion is in the fast Liberty views and is not recorded in
-the runs. The 2.0 figures of run 16 are given in the README and the
-Terek-PRACH Release 2.0 Notes.
+the runs. The 2.0 figures of run 16 are given in the README and the run records.
 
 
 5 Resets
@@ -334,7 +332,7 @@ idle over sustained standard-cell power    10.6%                10.6%
 
 The power of run 8 draws about 266 mA per instance at 0.70 V, and three
 instances take about 559 mW. The 2.0 figures of run 16, for each grade,
-are given in the README and the Terek-PRACH Release 2.0 Notes.
+are given in the README and the run records.
 
 The flow's own final report also prints a static drop, 4.00% on VDD in
 run 8. It is computed at the slow corner with default vectorless activity,
@@ -365,8 +363,7 @@ alone, on the highest scan port (``scan_in[47]`` to ``scan_out[47]``),
 which the constraints time on ``hclk``. The ``clk`` flip-flops therefore
 have 47 chains. In run 8 the block had 48 chains (S = 48) holding 13,353
 flip-flops, the longest 298, and in run 13 it had 13,427 flip-flops, the
-longest chain 304. The 2.0 chain figures of run 16 are given in the README
-and the Terek-PRACH Release 2.0 Notes.
+longest chain 304. The 2.0 chain figures of run 16 are given in the README and the run records.
 
 The scan definition that comes with the netlist names each chain's clock as
 its partition and gives its order. The kit's scan flip-flop has only an
@@ -450,7 +447,7 @@ the late and the early path. On the run 8 database at the slow corner with
 ``clk`` to ``scan_out`` was 12.7 ps later than the netlist's late path and
 up to 29.2 ps later than its early path, so hold at the chip's receivers of
 ``scan_out`` is optimistic by that much. The 2.0 figures of run 16 are
-given in the README and the Terek-PRACH Release 2.0 Notes.
+given in the README and the run records.
 
 Every Liberty view has a library name of its own, so the views of every
 grade and mode of a corner can be read side by side. OpenSTA links
@@ -526,8 +523,10 @@ pins compared, so the M9 straps are compared shape by shape.
 ``make test-compare-lef`` shows the comparison failing on a pin moved by
 one track, a missing abstract and an abstract without pins.
 
-The comparison of run 16's abstract with that of release 1.1 is recorded in
-runs/r16_layout_833.rst.
+In run 16 the outline, the pin names, directions, layers and order and
+the obstructions were equal, and 285 pins had moved along their edges,
+so that layout is not yet a drop-in replacement
+(runs/r16_layout_833.rst).
 
 
 13 Limitations and open items
@@ -535,7 +534,7 @@ runs/r16_layout_833.rst.
 
 Run 8 (release 1.0) and run 13 (release 1.1) passed every sign-off check.
 The sign-off state of release 2.0 at each grade, from run 16, is given in
-the README and the Terek-PRACH Release 2.0 Notes. The items below are
+the README and the run records. The items below are
 limitations of the block and its views.
 
 =====================================  ==========================================================

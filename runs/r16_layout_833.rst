@@ -81,3 +81,81 @@ is not at risk from it.
 The run went on into detailed routing, so that the 1.0625 GHz grade can
 be signed off on the database and the 1.2 GHz grade's miss is measured on
 extracted wires.
+
+Detailed routing, timing ECO and final report
+=============================================
+
+Detailed routing took 1 h 8 min on eight threads with a peak of 35.6 GB,
+and ended with no violation after four iterations (34,336, 4,275,
+2,559, then 5 and 0)::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    Total wire length = 672145 um.
+
+The timing ECO on the routed database, at 833 ps, found setup beyond
+what same-footprint swaps mend and hold met::
+
+    [INFO FLW-0980] Before the ECO: setup -67.85 ps, hold 2.72 ps
+    [INFO FLW-0981] 27 cells to SLVT for setup, 0 cells to LVT for hold
+    [INFO FLW-0982] 0 hold buffers inserted
+
+The flow's final report, at 833 ps, gives::
+
+    finish report_wns    wns max -67.85
+    finish report_tns    tns max -864.49
+    Percentage drop : 3.31 %   (VDD)
+    Percentage drop : 3.26 %   (VSS)
+
+The vectorless drop is the flow's default-activity figure (run 13 gave
+4.00% and 5.11% on 1.1); the sign-off's drop figures are below.
+
+Hand-off views and the drop-in comparison
+=========================================
+
+`make handoff` wrote the 22 views (Liberty by grade, corner and mode, SDC
+by grade and mode) and its check passed (`handoff_check: PASS`, 1,027 port
+delays in each SDC view). The comparison of the abstract with that of
+release 1.1 failed::
+
+    compare_lef: FAIL  285 differences, the first in pin in_l_last, over size
+      262.224 x 165.51, 517 pins with 563 shapes, OBS 13 shapes on 13 layers
+    difference  pin in_l_last: ... reference M4 RECT 0 90.72 0.084 90.744,
+      compared M4 RECT 0 82.944 0.084 82.968
+
+The outline, the pin names, directions, layers and order, and the
+obstructions are equal. 285 pins moved along their edge: the flow's pin
+hook gives each interface a window of its edge, and the pin placer
+orders the pins inside that window by the new placement. Release 2.0 is
+therefore not yet a drop-in replacement. The pins must be placed at the
+positions of the 1.1 abstract, written from it into the flow's pin hook,
+and the layout run again.
+
+Shift mode and drop
+===================
+
+`make report-shift-paths` shows that shift-mode setup at the slow corner
+is set by the crossing bound from `hclk` to `clk`, from the AHB address
+register into the short format's THR and NWIN registers::
+
+    GRADE=prach        path delay  135.3 ps   front_end.core_address[9] -> registers.short_thr[3]
+    GRADE=prach_1200   path delay   27.3 ps   (the bound is 833 ps)
+
+Both clocks' own groups have more than 6.4 ns at the 10 ns shift period.
+The register writes from the access handshake, the FLOOR registers among
+them, meet the 833 ps bound.
+
+`make report-drop` places the flow's vectorless figures::
+
+    VDD 20.83 mV (3.31%) on M1 at (11.097, 85.050)
+      outputs held to 1.0 toggle a clock period: 8.78 mV (1.39%) worst, 2.60 mV at this node
+    VSS 20.57 mV (3.26%) on M1 at (259.605, 107.460)
+      rail with 48 stacks 5.400 um apart, node 3.345 um past the last one
+      outputs held to 1.0 toggle a clock period: 9.11 mV (1.45%) worst, 2.80 mV at this node
+
+Both points come from the analysis's default activity, which drives
+their cells at more than one toggle a clock period; held to one, the
+worst node reads 1.45%. The VSS point also lies on an M1 rail end at the
+east core edge, 3.3 um past the last via stack where the stacks are
+5.4 um apart. That stub is a weak spot of the lower grid, small against
+the 2.2% that the 1.2 GHz grade needs, and an added stack at the rail
+ends is left for the next layout.

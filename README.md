@@ -119,7 +119,7 @@ check on the ECO database, and `signoff run signoff/prach_eco.toml
 |---|---|
 | Function | floor per format in the specification, interface description, model, cases and bench (floor cases in the basic, registers and resets runs) |
 | Patched copy, design and bench | design 14 of 14, bench 16 of 16, coverage 3 of 3, mutants (all 90.0%, control 100.0%) in the run 13 sign-off; `make test-eco-fold-assert` and `make test-eco-floor-probe` show the fold assertion and the floor probe failing on planted copies |
-| RTL | the limit takes FLOOR - 1 two cycles after the start when FLOOR > T, so the 1.0 window tests stand (Specification, section 11.2); two earlier layouts missed setup by 840 ps and 117.9 ps (runs 11 and 12) |
+| RTL | the limit takes FLOOR - 1 two cycles after the start when FLOOR > T, so the 1.0 window tests stand (at release 1.1, Specification, section 11.2; now section 3.6); two earlier layouts missed setup by 840 ps and 117.9 ps (runs 11 and 12) |
 | Patch | 111 of 29,162 endpoints differ, proved by ABC; 1,348 cells added (74 flip-flops), 482 removed, 2,049 nets to route (run 13) |
 | Insertion trial (review case E4) | 57 buffers routed to 0 markers, sign-off routing check passes, 0 untouched wires changed (run 9) |
 | ECO routing | 2,049 nets and 341 released nets (150 of them held wires within a pitch of a new cell) routed in three rounds to 0 markers, 55 min, 15.6 GB peak, 8 threads; sign-off routing and lvs pass (run 13) |
