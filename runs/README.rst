@@ -18,29 +18,30 @@ Run 13 gives the fourth layout's slack on the repair stage's own
 extraction, the router's markers, and its area from the sign-off; its
 sign-off verdicts are in its record. Runs 14 to 16 are release 2.0 and
 give timing at 833 ps, the 1.2 GHz grade: run 14 after the placement
-repair, run 15 after the global route's repair, run 16 in its record,
-by grade. Their area is the placed database's.
+repair, run 15 after the global route's repair, run 16 from the flow's
+final report, with the router's markers as DRC; its sign-off by grade is
+in its record. Their area is the placed database's.
 
-===  ==============================  ========  =========  ======  ========  =====  ==========  ==========================================
-Run  Stage reached                   WNS (ps)  TNS (ps)   Hold    Overflow  DRC    Area (um2)  Outcome
-===  ==============================  ========  =========  ======  ========  =====  ==========  ==========================================
-1    synthesis                       --        --         --      --        --     12,867      102,011 cells, above the plan's range
-2    global placement, resize        -95.7     -5,015.6   --      --        --     13,803      twiddle products split to 16x6
-3    detailed placement              -53.7     -2,098.0   --      --        --     not kept    operand registers beside the multiplies
-4    placement with setup repair     -49.9     -412.3     --      --        --     not kept    products split to 16x4
-5    placement with setup repair     +5.9      0.0        --      --        --     14,428      placed timing met; checks pass
-6    clock tree with repair          -248.3    -18,047.3  -111.6  --        --     not kept    tree skew 471 ps; next stage's work
-7    routed, GDS, ECO, sign-off      +0.04     0.0        -7.6    0         33,813 15,483      first whole sign-off run; misses listed
-8    routed, GDS, ECO, sign-off      +9.99     0.0        +7.43   0         0      15,513      SIGNOFF PASS; misses of run 7 fixed
-9    ECO insertion trial, routed     +9.99     0.0        +12.00  --        0      --          cut nets routed clean, not a release
-10   release 1.1 ECO, routing        --        --         --      --        1      --          patch applied; routing not closed
-11   release 1.1 ECO, routed twice   -114.86   -1,869.2   -9.26   --        0      --          fold moved off the start path; repair open
-12   release 1.1 ECO, GDS, sign-off  +5.72     0.0        +6.52   --        0      --          timing met; lvs, routing, ports, clock slew
-13   release 1.1 ECO, GDS, sign-off  +9.99     0.0        +5.53   --        0      15,629      every check passes; 1.1 signed off
-14   2.0 trial, placement, 833 ps    -19.7     -44.6      --      --        --     15,210      x_held fanout in the twiddle products
-15   2.0, global route, 833 ps       -40.7     -2,786.9   --      0         --     not kept    16x4 products; multiplier takes a stage
-16   2.0, routed, GDS, both grades   see 16    see 16     see 16  0         see 16 14,660      record r16_layout_833.rst
-===  ==============================  ========  =========  ======  ========  =====  ==========  ==========================================
+===  ==============================  ========  =========  ======  ========  ======  ==========  ==========================================
+Run  Stage reached                   WNS (ps)  TNS (ps)   Hold    Overflow  DRC     Area (um2)  Outcome
+===  ==============================  ========  =========  ======  ========  ======  ==========  ==========================================
+1    synthesis                       --        --         --      --        --      12,867      102,011 cells, above the plan's range
+2    global placement, resize        -95.7     -5,015.6   --      --        --      13,803      twiddle products split to 16x6
+3    detailed placement              -53.7     -2,098.0   --      --        --      not kept    operand registers beside the multiplies
+4    placement with setup repair     -49.9     -412.3     --      --        --      not kept    products split to 16x4
+5    placement with setup repair     +5.9      0.0        --      --        --      14,428      placed timing met; checks pass
+6    clock tree with repair          -248.3    -18,047.3  -111.6  --        --      not kept    tree skew 471 ps; next stage's work
+7    routed, GDS, ECO, sign-off      +0.04     0.0        -7.6    0         33,813  15,483      first whole sign-off run; misses listed
+8    routed, GDS, ECO, sign-off      +9.99     0.0        +7.43   0         0       15,513      SIGNOFF PASS; misses of run 7 fixed
+9    ECO insertion trial, routed     +9.99     0.0        +12.00  --        0       --          cut nets routed clean, not a release
+10   release 1.1 ECO, routing        --        --         --      --        1       --          patch applied; routing not closed
+11   release 1.1 ECO, routed twice   -114.86   -1,869.2   -9.26   --        0       --          fold moved off the start path; repair open
+12   release 1.1 ECO, GDS, sign-off  +5.72     0.0        +6.52   --        0       --          timing met; lvs, routing, ports, clock slew
+13   release 1.1 ECO, GDS, sign-off  +9.99     0.0        +5.53   --        0       15,629      every check passes; 1.1 signed off
+14   2.0 trial, placement, 833 ps    -19.7     -44.6      --      --        --      15,210      x_held fanout in the twiddle products
+15   2.0, global route, 833 ps       -40.7     -2,786.9   --      0         --      not kept    16x4 products; multiplier takes a stage
+16   2.0, routed, GDS, both grades   -67.85    -864.5     +2.72   0         0       14,660      1.2 GHz misses; pins moved
+===  ==============================  ========  =========  ======  ========  ======  ==========  ==========================================
 
 The area of run 1 is before scan, that of run 2 after the scan swap, and
 that of run 5 is from the placed database. The reports of runs 3 and 4 were

@@ -159,3 +159,27 @@ east core edge, 3.3 um past the last via stack where the stacks are
 5.4 um apart. That stub is a weak spot of the lower grid, small against
 the 2.2% that the 1.2 GHz grade needs, and an added stack at the rail
 ends is left for the next layout.
+
+Sign-off at both grades
+=======================
+
+Both grades ran side by side (`make signoff-grade GRADE=prach
+SIGNOFF_ARGS=--record` and `GRADE=prach_1200`, four jobs each). Every
+project check passed at both grades (shape, floorplan, cells, clocks,
+scan, reset, idle power, read latency, copies). The sign-off command
+gave::
+
+    SIGNOFF FAIL prach (not signed off): 25 passed; failed: rtl, routing, electrical
+      setup_slack_ns=0.040149 hold_slack_ns=0.006195 power_mw=190.46 wire_length_um=6.7215e+05
+    SIGNOFF FAIL prach_1200 (not signed off): 25 passed; failed: rtl, slack, electrical, record
+      setup_slack_ns=-0.067851 hold_slack_ns=0.006195 power_mw=214.75
+
+The rtl check found 1,345 register next states differing, with 831
+unnamed flip-flops in the final netlist and 1,146 RTL registers without
+a partner, while gatesim, equiv and the bench passed; the register
+matching is suspected and was not diagnosed. Electrical found three
+delay-line flip-flop pins at 0.338 ns slew against 0.32 ns. The routing
+check's OpenROAD session was killed (exit -9) with both grades' checks
+running at once, a memory limit of running them side by side. At 1.2 GHz
+setup misses by 67.9 ps. The figures of `prach` were recorded into
+runs/signoff.csv. Each miss is a row of signoff/pending.

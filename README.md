@@ -51,7 +51,8 @@ Release 2.0 is not signed off yet. What stands, with the run that gave it:
 | `clk` flip-flops (review case G2) | at most 16,450 on 47 chains | 15,129 (run 16), 48 chains, longest 335 |
 | Floorplan and scan check | pass | pass on run 16's placed database, density worst 57.1% |
 | Timing at global route, 833 ps | met | -63.9 ps (run 16); run 15 -40.7 ps |
-| Layout, both sign-offs, project checks at both grades | SIGNOFF PASS | run 16 in progress; see its record |
+| Layout, both sign-offs, project checks at both grades | SIGNOFF PASS | run 16: every project check passes at both grades; `prach` SIGNOFF FAIL on rtl, routing (check killed for memory), electrical (3 pins at 0.338 ns slew), setup +40.1 ps, power 190.5 mW; `prach_1200` FAIL also on slack, -67.9 ps, power 214.8 mW (signoff/pending) |
+| Drop-in: pins and outline of 1.1 | equal | outline, pin order and obstructions equal; 285 pins moved along their edges (run 16, `make compare-lef`) |
 
 The 1.2 GHz grade misses at global route in both layouts so far. In run
 15 the 16x4 partial products set the miss, and the multiplier took one
@@ -206,8 +207,9 @@ whole layout flat.
 
 ## Open items
 
-Release 2.0 is open: the 1.2 GHz grade misses timing at global route
-(run 16), and neither grade has yet been signed off on a 2.0 database.
+Release 2.0 is open: the 1.2 GHz grade misses setup by 67.9 ps (run 16),
+neither grade is signed off, the pins must be fixed at their 1.1
+positions, and the misses of run 16 stand in signoff/pending.
 What is left as a limitation:
 
 - The macro Liberty views are typical only, derated by 10% at each corner,
