@@ -161,6 +161,9 @@ Pin          ``prach``   ``prach_1200``  Shift    Requirement
 ``hclk``     250 MHz     250 MHz         100 MHz  any phase and frequency ratio to ``clk``
 ===========  ==========  ==============  =======  ============================================
 
+Either clock may stop outside reset. While ``clk`` stops, processing pauses
+and a core-register transfer waits with ``ahb_hreadyout`` low.
+
 Both clocks enter on the south edge and are distributed by the block's own
 clock tree. At both grades the block's timing uses 28 ps of setup and 8 ps
 of hold uncertainty and a 5% derate on cells and wires (10% on the macros).

@@ -80,11 +80,13 @@ A beat is transferred in a cycle in which ``in_x_valid`` and ``in_x_ready``
 are both high (x is ``l`` or ``s``). Bins arrive in ascending subcarrier
 order, 839 beats for a long occasion and 139 for a short one, and
 ``in_x_last`` marks the last beat. An occasion ends at the beat with
-``in_x_last`` and the next beat starts a new one.
+``in_x_last`` and the next beat starts a new one. The upstream may lower
+``in_x_valid`` or change the offered beat in any cycle without a transfer.
 
-``in_x_ready`` is high only while the format is enabled, the core is out of
-reset, and a bin buffer and an occasion queue entry are free to take the
-occasion. Ready stays high from the first beat of an occasion to its last.
+``in_x_ready`` is low while the core is in reset. Between occasions it is
+high only while the format is enabled and a bin buffer and an occasion queue
+entry are free to take the occasion. Ready stays high from the first beat of
+an occasion to its last, even when the enable is cleared meanwhile.
 It falls in the cycle right after the last beat when no buffer or queue
 entry is free for another occasion, and it is low for one cycle after an
 occasion of one beat. Between occasions, ready may be low for as long as the
@@ -95,8 +97,10 @@ arrive.
 
 An occasion whose beat count is not exactly N is dropped. Beats past the
 N-th are accepted and discarded until ``in_x_last``, and an early
-``in_x_last`` ends the occasion at once. A dropped occasion sends an end
-record of the dropped type and sets the format's COUNT_ERR flag.
+``in_x_last`` ends the occasion at once. A dropped occasion sets the
+format's COUNT_ERR flag within three ``clk`` cycles of its last beat, and
+sends an end record of the dropped type after the records of earlier
+occasions.
 
 2.3 Report records
 ------------------
@@ -158,7 +162,8 @@ as runs of single transfers.
 ID and STATUS live in the ``hclk`` domain and answer with no wait state. The
 other registers live in the ``clk`` domain and are reached through a
 request and acknowledge handshake, so their transfers take wait states. A
-core-register transfer completes within 32 ``hclk`` cycles. A ROOT write
+core-register transfer completes within 8 ``hclk`` cycles plus 10 ``clk``
+cycles, which is at most 11 ``hclk`` cycles at either grade. A ROOT write
 also waits for its modular-inverse search, at most 838 ``clk`` cycles for a
 long root and 138 for a short one. The only longer wait follows an AHB reset
 that cut a core access short (section 5).
@@ -195,7 +200,7 @@ Offset         Name                Domain  Access       Reset
 =============  ==================  ======  ===========  ===========
 
 The list index i runs from 0 to 15. A write to ID, or to a read-only
-field, is ignored and ends OKAY. W1C fields clear where a 1 is written, W1S
+field, ROOT's INVERSE field aside (section 3.3), is ignored and ends OKAY. W1C fields clear where a 1 is written, W1S
 fields set where a 1 is written, and WC registers clear on any write.
 
 3.3 Fields
@@ -241,7 +246,8 @@ SHORT_ROOT[i]      [23:16]  INVERSE          RO      ROOT^-1 mod 139, written wi
 =================  =======  ===============  ======  ==============================================
 
 A value written to NCS, NWIN, THR, LIST_LEN or ROOT is the whole 32-bit
-word, so a set bit above the field makes it out of range. FLOOR takes the
+word, so a set bit above the field makes it out of range. For ROOT this
+includes the INVERSE bits, so a value read back cannot be written back. FLOOR takes the
 whole word, and no value of it is out of range. STATUS reads
 CORE_RESET_SEEN as 0 after an AHB reset while the core is out of reset, and
 a read in the cycle after a STATUS write sees the written value.
@@ -300,7 +306,8 @@ effect in the core, which is no later than the end of the CTRL write.
 ----------------------
 
 Clearing an enable bit is always accepted. The port then stops accepting at
-the next occasion boundary. An occasion in progress is accepted to its
+the next occasion boundary. No new occasion starts later than one ``clk``
+cycle after the end of the CTRL write. An occasion in progress is accepted to its
 ``in_x_last``, and no beat of a new occasion is accepted after it. Queued
 occasions and roots in flight complete and report. The format then becomes
 idle, which FMT_STATUS shows, and its configuration may be written. Occasion

@@ -267,8 +267,11 @@ grants whole roots by these rules.
   cycle. A root of either format is also granted when the head, the tail
   and both correlators are all empty.
 * When both formats have a ready root at a decision point, grants alternate
-  between them. With no earlier grant, as after a reset, the long root is
-  granted first.
+  between them. Each format is granted only at its own point. A ready long
+  root passes its point when the short format holds the turn and has a
+  ready root, and a ready short root is granted at its point whatever the
+  turn. With no earlier grant, as after a reset, the long root is granted
+  first.
 * A granted root runs its four frames without a gap.
 * Only one source drives the tail input in any cycle, which an assertion
   checks. The tail accepts a block only when it is empty or exactly 256m
