@@ -210,8 +210,10 @@ answering. An AHB reset alone leaves processing and reports running.
 The sequence below brings an instance up.
 
 1. Start ``clk`` and ``hclk``.
-2. Hold ``rst_n`` low for at least 16 ``clk`` cycles and ``ahb_hresetn`` low
-   for at least two ``hclk`` cycles, in either order.
+2. Hold ``rst_n`` low for at least 16 ``clk`` cycles and two ``hclk``
+   cycles, and ``ahb_hresetn`` low for at least two ``hclk`` cycles, in
+   either order. The core reset seen in ``hclk`` clears the register
+   handshake's request, which the AHB reset leaves alone.
 3. Release ``ahb_hresetn`` on an ``hclk`` edge and ``rst_n`` at any time.
 4. Poll STATUS until CORE_RESET reads 0, then write 1 to CORE_RESET_SEEN to
    clear it.

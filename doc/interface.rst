@@ -391,11 +391,12 @@ resource. Each gives the outcome, or states that the order is free.
      - ERROR. ID and STATUS answer normally, and STATUS shows CORE_RESET
        and CORE_RESET_SEEN as 1.
    * - A core reset while a core-register transfer waits
-     - ERROR once the reset is seen in ``hclk``. A write that reached the
-       core before the reset is cleared by it with the rest of the
-       configuration.
+     - ERROR once the reset is seen in ``hclk``. An answer of the core that
+       ``hclk`` sees before the reset ends the transfer as answered. A write
+       that reached the core before the reset is cleared by it with the rest
+       of the configuration.
    * - An AHB reset while a core-register transfer waits
-     - The core completes the access it has received, and a ROOT write
+     - The core completes the access, and a ROOT write
        stores its entry when its search ends. The response is lost with the
        reset. The first core-register transfer after the AHB reset takes
        wait states until the interrupted access has finished in the core.

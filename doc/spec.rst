@@ -175,9 +175,16 @@ rst_n                                  pin    clk    ``reset_sync``, three stage
 core access request                    hclk   clk    ``sync_2ff``, four-phase handshake
 core access active and done            clk    hclk   ``sync_2ff``
 core reset state                       clk    hclk   ``sync_2ff``, shown in STATUS
-access address and write data          hclk   clk    held stable while the request is high
-read data and error                    clk    hclk   held stable while done is high
+access address and write data          hclk   clk    held from the request's rise until the
+                                                     core answers or is in reset
+read data and error                    clk    hclk   held from the start of an access until
+                                                     the next access starts
 =====================================  =====  =====  ======================================
+
+No reset changes the data of a handshake in flight. An AHB reset leaves a
+raised request and its data in place until the core answers or is seen in
+reset, and a core reset leaves the read data and error as they are, so each
+domain takes exactly the access or answer that the other issued.
 
 
 3 Units and pipeline

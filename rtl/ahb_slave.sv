@@ -132,11 +132,42 @@ module ahb_slave (
   state_t     state;
   logic [2:0] settle_count;
   logic       core_free;
+  logic       raise_request;
+  logic [9:0] access_address;
+  logic       access_write;
 
-  // After an AHB reset the core may still finish a request raised
-  // before it, so no new request is raised until the core's busy and
-  // done lines have been seen low through their synchronizers.
-  assign core_free = (settle_count == 3'd4) & ~active_sync & ~done_sync;
+  // A request is raised only when the previous handshake has ended on
+  // both sides: the request is low and the core's busy and done lines
+  // have been seen low through their synchronizers.
+  assign core_free = (settle_count == 3'd4) & ~core_request & ~active_sync & ~done_sync;
+
+  assign raise_request = ahb_hresetn & ~core_reset_sync & core_free
+                       & ((state == CORE_DATA) | (state == CORE_HOLD));
+
+  // ------------------------------------------------------------
+  // Core request and its data
+  // ------------------------------------------------------------
+
+  // The request and the address, write flag and write data that the
+  // core takes under it form one four-phase handshake. The AHB reset
+  // does not touch them: a raised request stays high, with its data
+  // unchanged, until the core answers (done seen in hclk) or is seen in
+  // reset, so the core takes exactly the access that was issued. The
+  // data change only on the edge that raises the request.
+  always_ff @(posedge hclk) begin
+    if (core_reset_sync || done_sync)
+      core_request <= 1'b0;
+    else if (raise_request)
+      core_request <= 1'b1;
+  end
+
+  always_ff @(posedge hclk) begin
+    if (raise_request) begin
+      core_address <= access_address;
+      core_write   <= access_write;
+      core_wdata   <= ahb_hwdata;
+    end
+  end
 
   always_ff @(posedge hclk) begin
     if (!ahb_hresetn) begin
@@ -146,10 +177,6 @@ module ahb_slave (
       ahb_hrdata           <= '0;
       status_write_pending <= 1'b0;
       settle_count         <= '0;
-      core_request         <= 1'b0;
-      core_address         <= '0;
-      core_write           <= 1'b0;
-      core_wdata           <= '0;
     end else begin
       status_write_pending <= 1'b0;
       if (settle_count != 3'd4)
@@ -175,10 +202,10 @@ module ahb_slave (
               ahb_hreadyout <= 1'b0;
               ahb_hresp     <= 1'b1;
             end else begin
-              state         <= CORE_DATA;
-              ahb_hreadyout <= 1'b0;
-              core_address  <= word_address;
-              core_write    <= ahb_hwrite;
+              state          <= CORE_DATA;
+              ahb_hreadyout  <= 1'b0;
+              access_address <= word_address;
+              access_write   <= ahb_hwrite;
             end
           end
         end
@@ -189,14 +216,14 @@ module ahb_slave (
           ahb_hresp     <= 1'b1;
         end
 
+        // The write data stay valid on ahb_hwdata through the wait
+        // states, so they are taken on the edge that raises the request.
         CORE_DATA: begin
-          core_wdata <= ahb_hwdata;
           if (core_reset_sync) begin
             state     <= ERROR_FIRST;
             ahb_hresp <= 1'b1;
           end else if (core_free) begin
-            state        <= CORE_WAIT;
-            core_request <= 1'b1;
+            state <= CORE_WAIT;
           end else begin
             state <= CORE_HOLD;
           end
@@ -207,14 +234,15 @@ module ahb_slave (
             state     <= ERROR_FIRST;
             ahb_hresp <= 1'b1;
           end else if (core_free) begin
-            state        <= CORE_WAIT;
-            core_request <= 1'b1;
+            state <= CORE_WAIT;
           end
         end
 
+        // Read data and error are held by the core from the start of
+        // the access until the next one, which cannot start before
+        // this request falls, so they are stable whenever done is seen.
         CORE_WAIT: begin
           if (done_sync) begin
-            core_request <= 1'b0;
             if (core_error) begin
               state     <= ERROR_FIRST;
               ahb_hresp <= 1'b1;
@@ -224,9 +252,8 @@ module ahb_slave (
               ahb_hrdata    <= core_rdata;
             end
           end else if (core_reset_sync) begin
-            core_request <= 1'b0;
-            state        <= ERROR_FIRST;
-            ahb_hresp    <= 1'b1;
+            state     <= ERROR_FIRST;
+            ahb_hresp <= 1'b1;
           end
         end
 

@@ -252,8 +252,6 @@ module config_regs (
       armed          <= 1'b0;
       active         <= 1'b1;
       done           <= 1'b0;
-      response_rdata <= '0;
-      response_error <= 1'b0;
       search_short   <= 1'b0;
       search_slot    <= '0;
       search_inverse <= '0;
@@ -268,8 +266,6 @@ module config_regs (
           end
           if (start) begin
             active         <= 1'b1;
-            response_rdata <= request_write ? 32'd0 : floor_read_value;
-            response_error <= floor_error;
             search_short   <= format_short;
             search_slot    <= slot;
             search_inverse <= 10'd1;
@@ -309,6 +305,18 @@ module config_regs (
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // The response crosses to hclk under done. It is loaded only when an
+  // access starts and no reset clears it, so it stays what the core
+  // answered while the front end can still take it, even after a core
+  // reset has cleared done; the next access cannot start before the
+  // front end has lowered the request.
+  always_ff @(posedge clk) begin
+    if (!rst && start) begin
+      response_rdata <= request_write ? 32'd0 : floor_read_value;
+      response_error <= floor_error;
     end
   end
 

@@ -29,7 +29,9 @@ module sram_sp_256x64 (
   // other than one cycle and for a write that merges into the old word.
   logic        read_issued;
   logic [7:0]  read_address;
-  logic        write_seen;
+  // Starts at 0 whatever the simulator's start state, so that no
+  // word is compared before the first write.
+  logic        write_seen = 1'b0;
   logic [7:0]  write_address;
   logic [63:0] write_word;
 
@@ -44,7 +46,7 @@ module sram_sp_256x64 (
   end
 
   always @(posedge clk) begin
-    if (read_issued && write_seen === 1'b1 && read_address == write_address)
+    if (read_issued && write_seen && read_address == write_address)
       assert (rdata === write_word)
       else $error("sram_sp_256x64: read of address %0d returned %h, last written %h", read_address, rdata, write_word);
   end

@@ -86,13 +86,13 @@ reason = "four-phase access handshake and the core reset state, each through a s
 scheme   = "qualified"
 from     = ["front_end.core_address", "front_end.core_wdata", "front_end.core_write"]
 gated_by = ["front_end.core_request"]
-reason   = "held stable by the AHB front end while the request is high; clk takes them only after the synchronised request"
+reason   = "loaded only on the edge that raises the request and outside the AHB reset, so they hold until the core has answered or is in reset; clk takes them only after the synchronised request"
 
 [[crossing]]
 scheme   = "qualified"
 from     = ["registers.response_rdata", "registers.response_error"]
 gated_by = ["registers.done"]
-reason   = "held stable by the core while done is high; hclk takes them only after the synchronised done"
+reason   = "loaded when an access starts and outside the core reset, so they hold until the next access, which cannot start before the front end lowers the request; hclk takes them only after the synchronised done"
 
 [power]
 mode    = "func"

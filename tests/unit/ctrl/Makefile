@@ -2,20 +2,43 @@
 # Makefile  Control and wrapper unit benches
 # ============================================================
 
-ROOT   := $(abspath ../../..)
-OUT    := $(ROOT)/build/ctrl
-MODELS ?= $(ROOT)/tb/models
+ROOT    := $(abspath ../../..)
+OUT     := $(ROOT)/build/ctrl
+MODELS  ?= $(ROOT)/tb/models
+RTL_DIR ?= $(ROOT)/rtl
 
-SRAM_RTL := $(ROOT)/rtl/sram_sp_256x64.sv $(ROOT)/rtl/sram_rf_128x64.sv $(ROOT)/rtl/sram_rf_64x64.sv
+SRAM_RTL := $(RTL_DIR)/sram_sp_256x64.sv $(RTL_DIR)/sram_rf_128x64.sv $(RTL_DIR)/sram_rf_64x64.sv
 SRAM_MODELS := $(MODELS)/fakeram_256x64.v $(MODELS)/fakeregfile_128x64.v $(MODELS)/fakeregfile_64x64.v
 
 # A run passes only when its log ends in TEST PASS and holds no
 # error or failed assertion; a missing log or simulator fails too.
 CHECK = python3 $(ROOT)/tests/unit/ctrl/check_log.py
 
-AHB_RTL := $(ROOT)/rtl/ahb_slave.sv $(ROOT)/rtl/config_regs.sv $(ROOT)/rtl/sync_2ff.sv $(ROOT)/rtl/reset_sync.sv
+AHB_RTL := $(RTL_DIR)/ahb_slave.sv $(RTL_DIR)/config_regs.sv $(RTL_DIR)/sync_2ff.sv $(RTL_DIR)/reset_sync.sv
 
-.PHONY: all sram sram-iverilog sram-verilator sram-merging-model ahb ahb-iverilog ahb-verilator smoke smoke-iverilog clean
+# Register bench runs, as name:plusargs with commas between plusargs.
+# The reset sweeps run at the grade clocks, and also with an hclk period
+# shorter than three clk periods, where the core takes a request's data
+# after the next hclk edge.
+AHB_RUNS := registers:+case=registers \
+            core_reset_941:+case=core_reset_sweep \
+            core_reset_833:+case=core_reset_sweep,+clk_half=0.4165 \
+            ahb_reset_hclk1:+case=ahb_reset_sweep,+hclk_half=0.5 \
+            ahb_reset_hclk2:+case=ahb_reset_sweep,+hclk_half=1.0 \
+            ahb_reset_hclk4:+case=ahb_reset_sweep \
+            ahb_reset_hclk4_833:+case=ahb_reset_sweep,+clk_half=0.4165
+
+# Every run is judged, and the target fails if any run failed
+define ahb_runs
+	failed=; for run in $(AHB_RUNS); do \
+	  name=$${run%%:*}; options=$$(echo $${run#*:} | tr , ' '); \
+	  $(1) $$options > $(OUT)/$(2)_$$name.log 2>&1; \
+	  $(CHECK) $(OUT)/$(2)_$$name.log || failed="$$failed $$name"; \
+	done; \
+	test -z "$$failed" || { echo "FAIL $(2):$$failed"; exit 1; }
+endef
+
+.PHONY: all sram sram-iverilog sram-verilator sram-merging-model ahb ahb-iverilog ahb-verilator old-rtl-check smoke smoke-iverilog clean
 
 all: sram ahb smoke smoke-iverilog
 
@@ -27,11 +50,16 @@ sram-iverilog:
 	vvp -n $(OUT)/sram_iverilog > $(OUT)/sram_iverilog.log 2>&1 || true
 	$(CHECK) $(OUT)/sram_iverilog.log
 
+# The second run starts every variable without a start value at all
+# ones, as a wrapper's record of the last write would be on power-up.
+# The raised error limit lets every wrapper report.
 sram-verilator:
 	mkdir -p $(OUT)/sram_verilator
-	verilator --binary --timing --assert -Wno-fatal --top-module sram_tb -Mdir $(OUT)/sram_verilator -j 2 sram_tb.sv $(SRAM_RTL) $(SRAM_MODELS) > $(OUT)/sram_verilator_build.log 2>&1
+	verilator --binary --timing --assert -Wno-fatal --x-initial unique --top-module sram_tb -Mdir $(OUT)/sram_verilator -j 2 sram_tb.sv $(SRAM_RTL) $(SRAM_MODELS) > $(OUT)/sram_verilator_build.log 2>&1
 	$(OUT)/sram_verilator/Vsram_tb > $(OUT)/sram_verilator.log 2>&1 || true
+	$(OUT)/sram_verilator/Vsram_tb +verilator+rand+reset+1 +verilator+error+limit+100 > $(OUT)/sram_verilator_ones.log 2>&1 || true
 	$(CHECK) $(OUT)/sram_verilator.log
+	$(CHECK) $(OUT)/sram_verilator_ones.log
 
 # Negative check: models that OR each write into the old word must fail
 sram-merging-model:
@@ -49,14 +77,29 @@ ahb: ahb-iverilog ahb-verilator
 ahb-iverilog:
 	mkdir -p $(OUT)
 	iverilog -g2012 -o $(OUT)/ahb_iverilog ahb_config_tb.sv $(AHB_RTL)
-	vvp -n $(OUT)/ahb_iverilog > $(OUT)/ahb_iverilog.log 2>&1 || true
-	$(CHECK) $(OUT)/ahb_iverilog.log
+	$(call ahb_runs,vvp -n $(OUT)/ahb_iverilog,ahb_iverilog)
 
 ahb-verilator:
 	mkdir -p $(OUT)/ahb_verilator
 	verilator --binary --timing --assert -Wno-fatal --top-module ahb_config_tb -Mdir $(OUT)/ahb_verilator -j 2 ahb_config_tb.sv $(AHB_RTL) > $(OUT)/ahb_verilator_build.log 2>&1
-	$(OUT)/ahb_verilator/Vahb_config_tb > $(OUT)/ahb_verilator.log 2>&1 || true
-	$(CHECK) $(OUT)/ahb_verilator.log
+	$(call ahb_runs,$(OUT)/ahb_verilator/Vahb_config_tb,ahb_verilator)
+
+# Negative check: with OLD_RTL naming a folder that holds the files of
+# AHB_RTL and SRAM_RTL from before the fixes of the core handshake and
+# of the wrappers' start state, every fault run must fail
+FAULT_LOGS := $(foreach simulator,ahb_iverilog ahb_verilator,\
+                $(foreach run,core_reset_941 core_reset_833 ahb_reset_hclk1 ahb_reset_hclk2,$(simulator)_$(run).log)) \
+              sram_verilator_ones.log
+
+old-rtl-check:
+	test -n "$(OLD_RTL)" && test -d "$(OLD_RTL)"
+	rm -rf $(OUT)/old_rtl_runs
+	-$(MAKE) -k ahb-iverilog ahb-verilator sram-verilator RTL_DIR=$(abspath $(OLD_RTL)) OUT=$(OUT)/old_rtl_runs
+	for log in $(FAULT_LOGS); do \
+	  test -s $(OUT)/old_rtl_runs/$$log || { echo "FAIL no log $$log"; exit 1; }; \
+	  ! $(CHECK) $(OUT)/old_rtl_runs/$$log > /dev/null 2>&1 || { echo "FAIL $$log passes on $(OLD_RTL)"; exit 1; }; \
+	  echo "fails as it must: $$log"; \
+	done
 
 # Whole top on the macro and clock gate models, run from the project root
 SMOKE_RUNS := latency basic errors stall workload

@@ -9,8 +9,31 @@ module ahb_config_tb;
   logic clk = 1'b0;
   logic hclk = 1'b0;
 
-  always #0.4705 clk = ~clk;
-  always #2.0 hclk = ~hclk;
+  // Half periods in ns, set by +clk_half and +hclk_half. The master
+  // drives a quarter of an hclk period after each rising edge.
+  real clk_half    = 0.4705;
+  real hclk_half   = 2.0;
+  real drive_delay = 0.5;
+
+  // A pause set in the high phase of hclk stretches the low phase
+  // that follows, which moves the next rising edge against clk
+  real hclk_pause = 0.0;
+
+  initial begin
+    void'($value$plusargs("clk_half=%f", clk_half));
+    void'($value$plusargs("hclk_half=%f", hclk_half));
+    drive_delay = hclk_half / 4.0;
+    fork
+      forever #(clk_half) clk = ~clk;
+      forever begin
+        #(hclk_half + hclk_pause);
+        hclk_pause = 0.0;
+        hclk = 1'b1;
+        #(hclk_half);
+        hclk = 1'b0;
+      end
+    join_none
+  end
 
   int errors = 0;
 
@@ -140,7 +163,7 @@ module ahb_config_tb;
   // Pipelined AHB-Lite master
   // ------------------------------------------------------------
 
-  localparam int DEPTH = 1024;
+  localparam int DEPTH = 8192;
 
   logic        queue_write [DEPTH];
   logic [11:0] queue_address [DEPTH];
@@ -149,6 +172,16 @@ module ahb_config_tb;
   logic [31:0] result_rdata [DEPTH];
   logic        result_error [DEPTH];
   int          result_waits [DEPTH];
+
+  // Core-register transfers taken in their address phase, oldest first
+  typedef struct packed {
+    logic [9:0]  address;
+    logic        write;
+    logic [31:0] wdata;
+  } access_t;
+
+  // Icarus queues no structs, so the entries are plain vectors
+  logic [$bits(access_t)-1:0] issued [$];
 
   int  queued = 0;
   int  completed = 0;
@@ -186,9 +219,13 @@ module ahb_config_tb;
         data_index    = address_index;
         data_waits    = 0;
         address_index = -1;
+        if (queue_address[data_index][11:3] != '0)
+          issued.push_back({queue_address[data_index][11:2], queue_write[data_index], queue_wdata[data_index]});
+        if (issued.size() > 16)
+          void'(issued.pop_front());
       end
     end
-    #0.5;
+    #(drive_delay);
     if (address_index < 0 && ahb_hresetn) begin
       if (completed + (data_index >= 0 ? 1 : 0) < queued) begin
         address_index = completed + (data_index >= 0 ? 1 : 0);
@@ -256,6 +293,43 @@ module ahb_config_tb;
   endtask
 
   // ------------------------------------------------------------
+  // Core access monitor
+  // ------------------------------------------------------------
+
+  // Every access that the registers start must be one taken on the bus
+  // and not started before. An older entry passed over was cut short.
+  // Starts before the first core reset come from the power-up state
+  // and are not checked.
+  int    core_starts = 0;
+  logic  core_was_reset = 1'b0;
+  string sweep_position = "";
+
+  always @(posedge clk) begin
+    int      match;
+    access_t entry;
+    if (rst) begin
+      core_was_reset = 1'b1;
+    end else if (registers.start && core_was_reset) begin
+      match = -1;
+      for (int i = 0; i < issued.size(); i++) begin
+        entry = issued[i];
+        if (match < 0 && entry.address === core_address && entry.write === core_write
+            && (!core_write || entry.wdata === core_wdata))
+          match = i;
+      end
+      if (match < 0) begin
+        $display("ERROR core started address %h write %b data %h, which is no access issued on the bus%s",
+                 core_address, core_write, core_wdata, sweep_position);
+        errors++;
+      end else begin
+        repeat (match + 1)
+          void'(issued.pop_front());
+      end
+      core_starts++;
+    end
+  end
+
+  // ------------------------------------------------------------
   // Reset sequences
   // ------------------------------------------------------------
 
@@ -291,18 +365,13 @@ module ahb_config_tb;
   endtask
 
   // ------------------------------------------------------------
-  // Tests
+  // Register tests
   // ------------------------------------------------------------
 
   int index;
   int inverse;
 
-  initial begin
-    repeat (20) @(negedge clk);
-    rst_n = 1'b1;
-    @(negedge hclk);
-    ahb_hresetn = 1'b1;
-
+  task automatic register_tests();
     // Outputs known after reset
     @(posedge hclk);
     #0.1;
@@ -455,11 +524,12 @@ module ahb_config_tb;
     // Core reset between transfers
     fork
       core_reset_pulse(64);
-    join_none
-    repeat (5) @(negedge hclk);
-    access(1'b0, 12'h004, 0, 1'b0, 32'h3, "STATUS during core reset");
-    access(1'b0, 12'h008, 0, 1'b1, 0, "core register during core reset");
-    wait fork;
+      begin
+        repeat (5) @(negedge hclk);
+        access(1'b0, 12'h004, 0, 1'b0, 32'h3, "STATUS during core reset");
+        access(1'b0, 12'h008, 0, 1'b1, 0, "core register during core reset");
+      end
+    join
     wait_core_ready();
     access(1'b0, 12'h004, 0, 1'b0, 32'h2, "STATUS sticky after core reset");
     access(1'b0, 12'h008, 0, 1'b0, 32'h0, "CTRL cleared by core reset");
@@ -475,10 +545,9 @@ module ahb_config_tb;
     push(1'b1, 12'h040, 32'h0000_0777);
     fork
       core_reset_pulse(16);
-    join_none
-    wait_all();
+      wait_all();
+    join
     expect_result(index, 1'b1, 0, "LONG_FLOOR write cut by a core reset");
-    wait fork;
     wait_core_ready();
     access(1'b0, 12'h040, 0, 1'b0, 32'h0, "LONG_FLOOR after the cut write");
     access(1'b0, 12'h044, 0, 1'b0, 32'h0, "SHORT_FLOOR cleared with the cut write");
@@ -514,6 +583,180 @@ module ahb_config_tb;
       #1;
       ahb_reset_pulse();
       access(1'b0, 12'h104, 0, 1'b0, {6'd0, 10'd420, 16'd2}, "read after a reset close to a request");
+    end
+  endtask
+
+  // ------------------------------------------------------------
+  // Core reset swept over a core-register read
+  // ------------------------------------------------------------
+
+  // The read's address phase comes before the reset, so the read ends
+  // in ERROR or OKAY with 15, never with the 0 the reset leaves behind
+  localparam int  CORE_RESET_POSITIONS = 600;
+  localparam real CORE_RESET_STEP      = 0.05;
+
+  task automatic core_reset_sweep();
+    int  answered = 0;
+    int  cut = 0;
+    int  wrong = 0;
+    real reset_delay;
+
+    wait_core_ready();
+    access(1'b1, 12'h030, 32'd15, 1'b0, 0, "SHORT_NCS 15");
+
+    for (int position = 0; position < CORE_RESET_POSITIONS; position++) begin
+      @(posedge hclk);
+      index = queued;
+      push(1'b0, 12'h030, 32'd0);
+
+      // Timed from this edge, so position 0 is the edge that takes the address phase
+      reset_delay = 2.0 * hclk_half + position * CORE_RESET_STEP;
+      fork
+        begin
+          #(reset_delay);
+          rst_n = 1'b0;
+          repeat (17) @(negedge clk);
+          rst_n = 1'b1;
+        end
+        wait_all();
+      join
+
+      if (result_error[index]) begin
+        cut++;
+      end else if (result_rdata[index] === 32'd15) begin
+        answered++;
+      end else begin
+        $display("ERROR SHORT_NCS read with a core reset %0.2f ns after its address phase: OKAY with %0d",
+                 position * CORE_RESET_STEP, result_rdata[index]);
+        wrong++;
+        errors++;
+      end
+
+      wait_core_ready();
+      access(1'b1, 12'h030, 32'd15, 1'b0, 0, "SHORT_NCS rewritten after a core reset");
+    end
+
+    $display("core reset sweep, clk %0.3f ns, hclk %0.3f ns: %0d positions %0.2f ns apart, %0d OKAY with 15, %0d error responses, %0d OKAY with another value",
+             2.0 * clk_half, 2.0 * hclk_half, CORE_RESET_POSITIONS, CORE_RESET_STEP, answered, cut, wrong);
+  endtask
+
+  // ------------------------------------------------------------
+  // AHB reset swept over a core-register write
+  // ------------------------------------------------------------
+
+  // The reset edge steps over the first hclk edges of a write, and for
+  // each edge the write's request meets clk at PHASES points of its
+  // period. The read after the reset must end OKAY with the old or the
+  // new value, and the monitor checks what the core started.
+  localparam int AHB_RESET_EDGES = 6;
+  localparam int PHASES          = 20;
+
+  real clk_rise   = 0.0;
+  real clk_period = 1.0;
+
+  always @(posedge clk) begin
+    clk_period = $realtime - clk_rise;
+    clk_rise   = $realtime;
+  end
+
+  task automatic ahb_reset_sweep();
+    logic [31:0] held [2];
+    logic [11:0] address;
+    logic [31:0] value;
+    logic [31:0] readback;
+    int          target;
+    int          written = 0;
+    int          untouched = 0;
+    int          wrong = 0;
+    int          first_start;
+    real         phase;
+    real         lead;
+
+    wait_core_ready();
+    access(1'b1, 12'h030, 32'd2, 1'b0, 0, "SHORT_NCS 2");
+    held[0] = 32'd2;
+    held[1] = 32'd0;
+    first_start = core_starts;
+
+    for (int edge_index = 0; edge_index < AHB_RESET_EDGES; edge_index++) begin
+      for (int step = 0; step < PHASES; step++) begin
+
+        // SHORT_NCS and LONG_FLOOR in turn, so each meets every phase
+        target  = (edge_index + step) % 2;
+        address = (target == 1) ? 12'h040 : 12'h030;
+        if (target == 1)
+          value = {8'ha5, 8'(edge_index), 8'(step), 8'h3c};
+        else
+          value = 32'd3 + 32'((edge_index * PHASES + step) % 60);
+        if (value == held[target])
+          value = value + 32'd1;
+
+        // Quiet bus and core
+        wait (!core_request && !core_active && !core_done);
+        repeat (4) @(posedge hclk);
+
+        // The request rises on the second hclk edge from here, phase ns
+        // before a clk edge
+        phase      = (step + 0.5) * clk_period / PHASES;
+        lead       = clk_rise - phase - $realtime - 4.0 * hclk_half;
+        hclk_pause = lead - clk_period * $floor(lead / clk_period);
+        sweep_position = $sformatf(" (AHB reset at edge %0d, request %0.3f ns before a clk edge)", edge_index, phase);
+        push(1'b1, address, value);
+
+        // Edge 0 takes the address phase and edge 1 raises the request
+        repeat (edge_index) @(posedge hclk);
+        ahb_reset_pulse();
+
+        index = queued;
+        push(1'b0, address, 32'd0);
+        wait_all();
+        readback = result_rdata[index];
+        if (result_error[index]) begin
+          $display("ERROR first core-register read after an AHB reset at edge %0d ended ERROR", edge_index);
+          errors++;
+        end else if (readback === value) begin
+          written++;
+          held[target] = readback;
+        end else if (readback === held[target]) begin
+          untouched++;
+        end else begin
+          $display("ERROR register %h after an AHB reset at edge %0d reads %h, written %h over %h",
+                   address, edge_index, readback, value, held[target]);
+          wrong++;
+          errors++;
+          held[target] = readback;
+        end
+      end
+    end
+    sweep_position = "";
+
+    $display("AHB reset sweep, clk %0.3f ns, hclk %0.3f ns: %0d positions (%0d edges by %0d clk phases), %0d written, %0d not written, %0d other values, %0d core accesses checked",
+             2.0 * clk_half, 2.0 * hclk_half, AHB_RESET_EDGES * PHASES, AHB_RESET_EDGES, PHASES,
+             written, untouched, wrong, core_starts - first_start);
+  endtask
+
+  // ------------------------------------------------------------
+  // Case selection
+  // ------------------------------------------------------------
+
+  string run_case = "registers";
+
+  initial begin
+    void'($value$plusargs("case=%s", run_case));
+    repeat (20) @(negedge clk);
+    rst_n = 1'b1;
+    @(negedge hclk);
+    ahb_hresetn = 1'b1;
+
+    if (run_case == "registers")
+      register_tests();
+    else if (run_case == "core_reset_sweep")
+      core_reset_sweep();
+    else if (run_case == "ahb_reset_sweep")
+      ahb_reset_sweep();
+    else begin
+      $display("ERROR unknown case %s", run_case);
+      errors++;
     end
 
     repeat (10) @(negedge hclk);

@@ -91,6 +91,42 @@ module sram_tb;
   endtask
 
   // ------------------------------------------------------------
+  // Reads before the first write
+  // ------------------------------------------------------------
+
+  // The macro arrays are cleared at time 0 to stand for the macros' own
+  // power-up content, which differs from the all-ones start that the
+  // wrappers' registers get in the all-ones run. A wrapper comparing a
+  // read with its unwritten record of the last write then fails. The
+  // addresses read are those that an all-ones record points at.
+  initial begin
+    for (int a = 0; a < 256; a++)
+      sp.macro.mem[a] = '0;
+    for (int a = 0; a < 128; a++)
+      rf128.macro.mem[a] = '0;
+    for (int a = 0; a < 64; a++)
+      rf64.macro.mem[a] = '0;
+  end
+
+  task automatic power_up_reads();
+    sp_ce     = 1'b1;
+    sp_we     = 1'b0;
+    sp_addr   = 8'd255;
+    rf1_re    = 1'b1;
+    rf1_raddr = 7'd127;
+    rf2_re    = 1'b1;
+    rf2_raddr = 6'd63;
+    step();
+    idle_all();
+    if (sp_rdata !== '0 || rf1_rdata !== '0 || rf2_rdata !== '0) begin
+      $display("ERROR power-up reads returned %h %h %h, expected 0", sp_rdata, rf1_rdata, rf2_rdata);
+      errors++;
+    end
+    step();
+    $display("reads before the first write: checked");
+  endtask
+
+  // ------------------------------------------------------------
   // Single-port checks
   // ------------------------------------------------------------
 
@@ -278,6 +314,7 @@ module sram_tb;
   initial begin
     idle_all();
     repeat (3) step();
+    power_up_reads();
     sp_checks();
     rf_checks();
     unknown_checks();
