@@ -9,8 +9,12 @@
 #
 # Setup misses get SLVT on their paths, which changes no wire because
 # the kit's LVT and SLVT cells share outline and pins. Hold misses left
-# after that get a delay buffer in front of the endpoint. Only the new
-# cells are legalized, and only the nets they cut are routed again.
+# after that get a delay buffer in front of the endpoint, and nets near
+# the slew limit a stronger driver or a buffer (eco_slew.tcl). Only the
+# new and resized cells are legalized, and only their nets are routed
+# again.
+set eco_dir [file dirname [file normalize [info script]]]
+
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 set_propagated_clock [all_clocks]
@@ -156,6 +160,14 @@ for {set pass 0} {$pass < 4} {incr pass} {
 }
 utl::info FLW 982 "[llength $added] hold buffers inserted"
 report_slack "After the hold buffers"
+
+# --------------------------------------------------------------
+# Slew
+# --------------------------------------------------------------
+
+source [file join $eco_dir eco_slew.tcl]
+lappend added {*}$slew_changed
+report_slack "After the slew repair"
 
 # --------------------------------------------------------------
 # Legalize and route the touched nets

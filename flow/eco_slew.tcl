@@ -1,0 +1,104 @@
+# ==============================================================
+# eco_slew.tcl  Slew repair on the routed database
+# ==============================================================
+
+# Sourced by eco.tcl after the hold buffers, with the extracted
+# parasitics loaded. Extraction of the routed wires gives more slew than
+# the estimates that the flow's repairs used, so a net whose slew at the
+# slow corner comes within 5% of the kit's 320 ps limit gets the next
+# drive strength of its driver, or a buffer beside the driver's pin where
+# the driver is a macro or has no stronger twin.
+# Appends the changed instances to slew_changed.
+
+set slew_target 304.0
+# PRACH_ECO_SLEW_TARGET lowers the target, to exercise the repair on a
+# database that already meets the limit
+if {[info exists ::env(PRACH_ECO_SLEW_TARGET)]} {
+  set slew_target $::env(PRACH_ECO_SLEW_TARGET)
+}
+set slew_buffer BUFx4f_ASAP7_75t_L
+set slew_changed {}
+set block [ord::get_db_block]
+
+# Next drive strength of a cell, in its own flavour
+proc stronger_master {name} {
+  if {![regexp {^(\w+?)x(\d+)(f?)_ASAP7_75t_(\w+)$} $name -> base drive fast flavour]} {
+    return NULL
+  }
+  for {set next [expr {$drive + 1}]} {$next <= 16} {incr next} {
+    foreach suffix [list $fast "" f] {
+      set master [[ord::get_db] findMaster "${base}x${next}${suffix}_ASAP7_75t_${flavour}"]
+      if {$master ne "NULL"} {
+        return $master
+      }
+    }
+  }
+  return NULL
+}
+
+proc slew_violators {target file} {
+  set_max_transition $target [current_design]
+  report_check_types -max_slew -violators > $file
+  set pins {}
+  set stream [open $file]
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {^\s*(\S+/\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  close $stream
+  return [lsort -unique $pins]
+}
+
+set slew_pins [slew_violators $slew_target $::env(RESULTS_DIR)/5_4_eco_slew.rpt]
+utl::info FLW 986 "[llength $slew_pins] pins within 5% of the slew limit"
+
+# --------------------------------------------------------------
+# Drivers
+# --------------------------------------------------------------
+
+set slew_nets {}
+foreach name $slew_pins {
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} {
+    utl::warn FLW 987 "Slew pin $name not found"
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $net]} {
+    dict set slew_nets [get_full_name $net] $net
+  }
+}
+
+foreach net [dict values $slew_nets] {
+  set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $drivers] != 1} {
+    utl::warn FLW 988 "Slew net [get_full_name $net] has [llength $drivers] driving pins, left alone"
+    continue
+  }
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $drivers]]
+  set master [$inst getMaster]
+
+  set stronger NULL
+  if {![$master isBlock]} {
+    set stronger [stronger_master [$master getName]]
+  }
+  if {$stronger ne "NULL"} {
+    utl::info FLW 991 "Slew net [get_full_name $net]: [$inst getName] [$master getName] -> [$stronger getName]"
+    $inst swapMaster $stronger
+    lappend slew_changed [$inst getName]
+    continue
+  }
+
+  # A macro or a cell at its strongest drive gets a buffer beside its pin
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  set box [[$inst findITerm [get_property $drivers lib_pin_name]] getBBox]
+  set buffer [insert_buffer -buffer_cell $slew_buffer -net $net -load_pins $loads \
+    -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+    -buffer_name eco_slew -net_name eco_slew_net]
+  lappend slew_changed [get_full_name $buffer]
+  utl::info FLW 989 "Slew net [get_full_name $net]: buffer beside [$inst getName] ([$master getName])"
+}
+
+set slew_left [slew_violators $slew_target $::env(RESULTS_DIR)/5_4_eco_slew_after.rpt]
+utl::info FLW 992 "[llength $slew_changed] cells changed for slew, [llength $slew_left] pins still within 5% of the limit"
