@@ -186,9 +186,10 @@ signoff-function:
 	$(SIGNOFF) run signoff/prach_1200.toml --only lock,design --out $(BUILD)/signoff/function_1200
 
 # The whole sign-off: one layout to GDS and its hand-off views, then
-# both grades side by side, each with the sign-off command and the
-# project's own checks at its clock. Every check runs even after a
-# failure, and the target fails if any of them did.
+# each grade with the sign-off command and the project's own checks at
+# its clock. The grades run one after the other, because two routing
+# checks at once exceed the machine's memory (run 16). Every check runs
+# even after a failure, and the target fails if any of them did.
 GRADES     := prach prach_1200
 OWN_CHECKS := check-shape check-floorplan check-cells check-clocks check-scan check-reset-x check-idle-power \
               check-read-latency check-copies
@@ -198,12 +199,11 @@ signoff: finish
 	$(MAKE) picture-routed
 	$(MAKE) report-risks
 	mkdir -p $(BUILD)/signoff
-	status=0; pids=; \
+	status=0; \
 	for grade in $(GRADES); do \
-	  $(MAKE) --no-print-directory signoff-grade GRADE=$$grade > $(BUILD)/signoff/$$grade.log 2>&1 & pids="$$pids $$!"; \
+	  $(MAKE) --no-print-directory signoff-grade GRADE=$$grade > $(BUILD)/signoff/$$grade.log 2>&1 || status=1; \
+	  cat $(BUILD)/signoff/$$grade.log; \
 	done; \
-	for pid in $$pids; do wait $$pid || status=1; done; \
-	for grade in $(GRADES); do cat $(BUILD)/signoff/$$grade.log; done; \
 	exit $$status
 
 # One grade on the final database, which it only reads

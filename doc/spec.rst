@@ -782,8 +782,10 @@ change added 1,394 cells, its repair included, and removed 482, leaving
 
 For the 1.2 GHz grade each twiddle multiplier has a second copy of its
 operand register (32 flip-flops) and one more stage (416 flip-flops), so
-the four multipliers add 1,792 and the synthesized netlist of release 2.0
-holds 15,223 flip-flops (run 16).
+the four multipliers add 1,792. The AHB front end holds each core
+access's address phase in 11 more flip-flops (section 2.4), and the
+synthesized netlist of release 2.0 holds 15,230 flip-flops, 105 of them
+on ``hclk`` (run 17).
 
 The cell count is set against the estimate below, in the estimate's groups.
 The measured figures by unit come from synthesis of each unit alone, with
@@ -1146,7 +1148,7 @@ hold. When the branches' part-filled chains need more than 47, the two
 branches of ``clk`` whose sharing saves a chain with the fewest
 flip-flops share their chains, each in its own order, so a chain crosses
 between them at one hop, whose hold the flow repairs. Release 2.0 holds
-15,223 flip-flops (section 6), and the accumulator and short-path
+15,230 flip-flops (section 6), and the accumulator and short-path
 branches share five chains.
 
 Chains are stitched by placement. The kit's scan flip-flop has only an

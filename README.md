@@ -181,10 +181,11 @@ writes the hand-off views (`make handoff`: GDS, abstract LEF, netlist,
 scan definition, SPEF, SDC by grade and mode, Liberty by grade, corner
 and mode, set-up script and a manifest, held to each other by `make
 handoff-check`), reports the known risks' paths at both grades (`make
-report-risks`), and then runs both grades side by side (`make
-signoff-grade GRADE=prach` and `GRADE=prach_1200`). Each grade runs
-`signoff run signoff/<grade>.toml` beside the project's own checks at its
-clock, in folders of its own; both only read the final database. Only
+report-risks`), and then runs the two grades one after the other (`make
+signoff-grade GRADE=prach`, then `GRADE=prach_1200`), since two routing
+checks at once exceed the machine's 48 GB. Each grade runs `signoff run
+signoff/<grade>.toml` beside the project's own checks at its clock, in
+folders of its own; both only read the final database. Only
 `signoff`'s verdict `SIGNOFF PASS` counts as sign-off. The own checks,
 each with a `test-` target that plants a fault and must see the check
 fail:
