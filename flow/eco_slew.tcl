@@ -6,8 +6,9 @@
 # parasitics loaded. Extraction of the routed wires gives more slew than
 # the estimates that the flow's repairs used, so a net whose slew at the
 # slow corner comes within 5% of the kit's 320 ps limit gets the next
-# drive strength of its driver, or a buffer beside the driver's pin where
-# the driver is a macro or has no stronger twin.
+# drive strength of its driver. A macro's output gets a buffer beside its
+# pin, and a driver at its strongest drive splits its loads over buffers
+# in groups of at most 32.
 # Appends the changed instances to slew_changed.
 
 set slew_target 304.0
@@ -17,6 +18,8 @@ if {[info exists ::env(PRACH_ECO_SLEW_TARGET)]} {
   set slew_target $::env(PRACH_ECO_SLEW_TARGET)
 }
 set slew_buffer BUFx4f_ASAP7_75t_L
+set slew_group_buffer BUFx6f_ASAP7_75t_L
+set slew_group 32
 set slew_changed {}
 set block [ord::get_db_block]
 
@@ -90,14 +93,46 @@ foreach net [dict values $slew_nets] {
     continue
   }
 
-  # A macro or a cell at its strongest drive gets a buffer beside its pin
   set loads [get_pins -of_objects $net -filter "direction == input"]
-  set box [[$inst findITerm [get_property $drivers lib_pin_name]] getBBox]
-  set buffer [insert_buffer -buffer_cell $slew_buffer -net $net -load_pins $loads \
-    -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
-    -buffer_name eco_slew -net_name eco_slew_net]
-  lappend slew_changed [get_full_name $buffer]
-  utl::info FLW 989 "Slew net [get_full_name $net]: buffer beside [$inst getName] ([$master getName])"
+
+  # A macro's weak output gets a buffer beside its pin
+  if {[$master isBlock]} {
+    set box [[$inst findITerm [get_property $drivers lib_pin_name]] getBBox]
+    set buffer [insert_buffer -buffer_cell $slew_buffer -net $net -load_pins $loads \
+      -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+      -buffer_name eco_slew -net_name eco_slew_net]
+    lappend slew_changed [get_full_name $buffer]
+    utl::info FLW 989 "Slew net [get_full_name $net]: buffer beside [$inst getName] ([$master getName])"
+    continue
+  }
+
+  # A cell at its strongest drive keeps a few buffers, each at the
+  # middle of a group of loads taken in order along the net's longer side
+  set places {}
+  foreach load $loads {
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $load]] getLocation] x y
+    lappend places [list $load $x $y]
+  }
+  set xs [lmap place $places {lindex $place 1}]
+  set ys [lmap place $places {lindex $place 2}]
+  set axis 1
+  if {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] > [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]} {
+    set axis 2
+  }
+  set places [lsort -integer -index $axis $places]
+  set groups [expr {([llength $places] + $slew_group - 1) / $slew_group}]
+  set size [expr {([llength $places] + $groups - 1) / $groups}]
+  for {set first 0} {$first < [llength $places]} {incr first $size} {
+    set group [lrange $places $first [expr {$first + $size - 1}]]
+    set x [expr {round(double([::tcl::mathop::+ {*}[lmap place $group {lindex $place 1}]]) / [llength $group])}]
+    set y [expr {round(double([::tcl::mathop::+ {*}[lmap place $group {lindex $place 2}]]) / [llength $group])}]
+    set buffer [insert_buffer -buffer_cell $slew_group_buffer -net $net \
+      -load_pins [lmap place $group {lindex $place 0}] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_slew -net_name eco_slew_net]
+    lappend slew_changed [get_full_name $buffer]
+  }
+  utl::info FLW 989 "Slew net [get_full_name $net]: [llength $places] loads of [$inst getName] ([$master getName]) split over $groups buffers"
 }
 
 set slew_left [slew_violators $slew_target $::env(RESULTS_DIR)/5_4_eco_slew_after.rpt]
