@@ -65,6 +65,13 @@ proc swap_to {inst from to} {
 
 report_slack "Before the ECO"
 
+# Cells and nets made after this point are known to the incremental
+# global route. Started after the edits, it left one new net of run 17
+# without guides, and the detailed router without a wire.
+set block [ord::get_db_block]
+remove_fillers
+global_route -start_incremental
+
 # --------------------------------------------------------------
 # Setup
 # --------------------------------------------------------------
@@ -173,11 +180,7 @@ report_slack "After the slew repair"
 # Legalize and route the touched nets
 # --------------------------------------------------------------
 
-set block [ord::get_db_block]
 if {[llength $added]} {
-  remove_fillers
-  global_route -start_incremental
-
   # Only the new cells may move
   set locked {}
   foreach inst [$block getInsts] {
@@ -211,9 +214,23 @@ if {[llength $added]} {
 
   global_route -end_incremental
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  check_placement -verbose
+} else {
+  global_route -end_incremental
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# The router reports no violation for a net it left without wire
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted]} {
+  utl::error FLW 993 "[llength $unrouted] nets without wire after the ECO: [lrange $unrouted 0 9]"
 }
 
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
