@@ -41,6 +41,7 @@ Run  Stage reached                   WNS (ps)  TNS (ps)   Hold    Overflow  DRC 
 14   2.0 trial, placement, 833 ps    -19.7     -44.6      --      --        --      15,210      x_held fanout in the twiddle products
 15   2.0, global route, 833 ps       -40.7     -2,786.9   --      0         --      not kept    16x4 products; multiplier takes a stage
 16   2.0, routed, GDS, both grades   -67.85    -864.5     +2.72   0         0       14,660      1.2 GHz misses; pins moved
+17   2.0 handshake, routed, GDS      -80.15    -2,112.0   +2.98   0         0       15,943      prach +27.8 ps at 941; rtl, slew open
 ===  ==============================  ========  =========  ======  ========  ======  ==========  ==========================================
 
 The area of run 1 is before scan, that of run 2 after the scan swap, and

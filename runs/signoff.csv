@@ -6,17 +6,17 @@ prach,bench_idle_end_ns,5394.5
 prach,bench_idle_start_ns,1630.5
 prach,bench_ifft_busy_pct,99.19
 prach,bench_short_latency_cycles,1346
-prach,cell_area_um2,15805.7
+prach,cell_area_um2,15942.7
 prach,core_area_um2,41571.5
 prach,die_area_um2,43400.7
-prach,excepted_endpoints,47179
+prach,excepted_endpoints,47200
 prach,exceptions,11
-prach,hold_slack_ns,0.006195
+prach,hold_slack_ns,0.003204
 prach,max_delays_ns,20.351
 prach,multicycles,3
 prach,period_ns,0.941
-prach,power_mw,190.459
-prach,setup_slack_ns,0.040149
-prach,synth_cells,102844
-prach,timed_endpoints,79997
-prach,wire_length_um,672146
+prach,power_mw,190.558
+prach,setup_slack_ns,0.027849
+prach,synth_cells,102962
+prach,timed_endpoints,80032
+prach,wire_length_um,689117

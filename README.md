@@ -31,6 +31,9 @@ carries no tags.
 | 1.1, detection floor as an ECO on 1.0 | `v1.1` | 2a958ca | `git checkout 2a958ca && make signoff` (the 1.0 layout, then the ECO stages and both sign-offs) | doc/release-1.1.rst, runs/r13_floor_eco_signed_off.rst |
 | 2.0, 1.0625 and 1.2 GHz on one layout | -- | this branch | `make signoff` | runs/r14_trial_833.rst onwards |
 
+The ECO stages that made release 1.1 stay in `eco/`, outside the build
+and CI; they run at commit 2a958ca (eco/README.rst).
+
 The function of 1.1 (LONG_FLOOR at 0x040, SHORT_FLOOR at 0x044) is part
 of the main RTL from release 2.0 on (Terek-PRACH Specification, sections
 3.6 and 5.7). The picture above is the flow's own drawing of run 8's
@@ -42,24 +45,24 @@ Release 2.0 is not signed off yet. What stands, with the run that gave it:
 
 | Item | Target | State |
 |---|---|---|
-| Function of 1.1 in the main RTL, locked bench | design, bench, coverage, mutants pass | pass on the RTL of commit 7f7de48 (`make signoff-function`: bench 16 of 16, coverage lines 99.1%, mutants 90.0%, control 100.0%); `prach_1200` design and bench pass at 0.833 ns |
+| Function of 1.1 in the main RTL, locked bench | design, bench, coverage, mutants pass | pass on the RTL of commit 314a778 (`make signoff-function`: bench 16 of 16, coverage lines 99.2%, branches 99.1%, mutants 90.0%, control 100.0%); `prach_1200` design and bench pass at 0.833 ns |
+| Register handshake under either reset | the core takes exactly the issued access, and an OKAY read returns what the register held | `make -C tests/unit/ctrl all`: core reset over 600 positions of a read and AHB reset over 120 positions of a write at four clock pairings, in Icarus and Verilator, pass; each run fails on the RTL before commit 314a778 (`old-rtl-check`) |
+| Macro wrappers' read-after-write check | no assertion from power-up state | all-ones start reading each wrapper's last address passes, and fails on the RTL before commit 314a778 |
 | Short-occasion latency | at most 1,500 cycles | 1,346 cycles in the bench at both grades; derivation 1,402 (Specification, section 3.5) |
 | IFFT busy | at least 95% | 99.19% at 0.941 ns, 99.2% at 0.833 ns |
-| Trial at 833 ps, 1.1 RTL | failing endpoints by unit | run 14: -19.7 ps after the placement repair, every miss in a twiddle multiplier |
-| Duplicated registers (review case G3) | every copy in the netlist | `make check-copies` PASS, 8 of 8 copies (runs 15 and 16) |
-| Placed timing at 833 ps | within 42 ps | +0.07 ps (run 15), -31.7 ps (run 16) |
-| `clk` flip-flops (review case G2) | at most 16,450 on 47 chains | 15,129 (run 16), 48 chains, longest 335 |
-| Floorplan and scan check | pass | pass on run 16's placed database, density worst 57.1% |
-| Timing at global route, 833 ps | met | -63.9 ps (run 16); run 15 -40.7 ps |
-| Layout, both sign-offs, project checks at both grades | SIGNOFF PASS | run 16: every project check passes at both grades; `prach` SIGNOFF FAIL on rtl, routing (check killed for memory), electrical (3 pins at 0.338 ns slew), setup +40.1 ps, power 190.5 mW; `prach_1200` FAIL also on slack, -67.9 ps, power 214.8 mW (signoff/pending) |
-| Drop-in: pins and outline of 1.1 | equal | outline, pin order and obstructions equal; 285 pins moved along their edges (run 16, `make compare-lef`) |
+| Duplicated registers (review case G3) | every copy in the netlist | `make check-copies` PASS, 8 of 8 copies (runs 15 to 17) |
+| Placed timing at 833 ps | within 42 ps | +0.07 ps (run 15), -31.7 ps (run 16), -64.9 ps (run 17) |
+| `clk` flip-flops (review case G2) | at most 16,450 on 47 chains | 15,125 of 15,230 (run 17), 48 chains |
+| Timing at global route, 833 ps | met | -100.8 ps (run 17); -63.9 ps (run 16) |
+| Routed, ECO, 833 ps | met | -80.4 ps after the ECO, 0 router violations (run 17) |
+| Layout, both sign-offs, project checks at both grades | SIGNOFF PASS | run 17, `prach`: SIGNOFF FAIL, 25 passed, routing, lvs, drc and crossings pass; rtl (register matching, not diagnosed) and electrical (43 pins up to 0.340 ns slew) open in signoff/pending; setup +27.8 ps, hold +3.2 ps, power 190.6 mW (estimate); project checks shape, floorplan, cells, clocks, scan, reset and idle power pass. `prach_1200` sign-off of run 17 not finished; the flow gives -80.15 ps at 833 ps |
+| Drop-in: pins and outline of 1.1 | equal | outline, pin order and obstructions equal; 285 pins moved along their edges (run 16, `make compare-lef`; not run on run 17) |
 
-The 1.2 GHz grade misses at global route in both layouts so far. In run
-15 the 16x4 partial products set the miss, and the multiplier took one
-more stage. In run 16 the new stage's four-operand sum maps to 26 cells,
-and the clock tree skews the tail's multiplier registers by 64 to 89 ps
-(runs/r15_layout_833.rst, runs/r16_layout_833.rst). At 941 ps the same
-paths hold about 44 ps of slack.
+The 1.2 GHz grade misses at global route in all three layouts so far, in
+the twiddle multipliers' added stage and the tail's clock skew
+(runs/r15_layout_833.rst, runs/r16_layout_833.rst,
+runs/r17_handshake_layout.rst). The same paths hold about 108 ps more at
+941 ps.
 
 ## Release 1.0: targets and results
 
@@ -208,9 +211,10 @@ whole layout flat.
 
 ## Open items
 
-Release 2.0 is open: the 1.2 GHz grade misses setup by 67.9 ps (run 16),
-neither grade is signed off, the pins must be fixed at their 1.1
-positions, and the misses of run 16 stand in signoff/pending.
+Release 2.0 is open: neither grade is signed off on run 17. `prach` fails
+on the rtl check's register matching and on 43 pins over the slew limit,
+the 1.2 GHz grade misses setup by about 80 ps, the pins must be fixed at
+their 1.1 positions, and the misses stand in signoff/pending.
 What is left as a limitation:
 
 - The macro Liberty views are typical only, derated by 10% at each corner,
