@@ -92,7 +92,8 @@ route: grt
 
 # The timing ECO reads the routed database before the final stage's copy
 # of it and writes that copy anew. Its parasitics come from a session of
-# their own, since extraction drops the router's patches.
+# their own, since extraction drops the router's patches, and so does
+# the check of its slew on the wires it leaves.
 eco: route
 	if $(STAMPS) done $(RESULTS) eco; then exit 0; fi; \
 	$(STAMPS) check $(RESULTS); \
@@ -101,6 +102,7 @@ eco: route
 	  $(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco; \
 	fi; \
 	test -f $(RESULTS)/5_4_eco.odb; \
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_check.tcl) RUN_LOG_NAME_STEM=5_4_eco_check; \
 	$(STAMPS) record $(RESULTS)
 
 finish: eco

@@ -4,11 +4,16 @@
 
 # Sourced by eco.tcl after the hold buffers, with the extracted
 # parasitics loaded. Extraction of the routed wires gives more slew than
-# the estimates that the flow's repairs used, so a net whose slew at the
-# slow corner comes within 5% of the kit's 320 ps limit gets the next
-# drive strength of its driver. A macro's output gets a buffer beside its
-# pin, and a driver at its strongest drive splits its loads over buffers
-# in groups of at most 32.
+# the estimates that the flow's repairs used, so a net whose slew at
+# either corner comes within 5% of the kit's 320 ps limit is repaired.
+# A net of more than 32 loads, or one whose driver is at its strongest
+# drive, splits its loads over buffers in groups of at most 32; a
+# macro's output gets a buffer beside its pin; any other driver gets its
+# next drive strength. A stronger driver alone does not serve a wide
+# net: the net is routed again with the driver's new outline, and its
+# new wire can bring back the slew (run 17: a BUFx12 on 114 loads came
+# to 340 ps at the slow corner and 363 ps at the fast one after the
+# ECO, from 306 ps before it on a BUFx10).
 # Appends the changed instances to slew_changed.
 
 set slew_target 304.0
@@ -82,8 +87,9 @@ foreach net [dict values $slew_nets] {
   set inst [sta::sta_to_db_inst [get_cells -of_objects $drivers]]
   set master [$inst getMaster]
 
+  set loads [get_pins -of_objects $net -filter "direction == input"]
   set stronger NULL
-  if {![$master isBlock]} {
+  if {![$master isBlock] && [llength $loads] <= $slew_group} {
     set stronger [stronger_master [$master getName]]
   }
   if {$stronger ne "NULL"} {
@@ -92,8 +98,6 @@ foreach net [dict values $slew_nets] {
     lappend slew_changed [$inst getName]
     continue
   }
-
-  set loads [get_pins -of_objects $net -filter "direction == input"]
 
   # A macro's weak output gets a buffer beside its pin
   if {[$master isBlock]} {
@@ -106,8 +110,9 @@ foreach net [dict values $slew_nets] {
     continue
   }
 
-  # A cell at its strongest drive keeps a few buffers, each at the
-  # middle of a group of loads taken in order along the net's longer side
+  # A wide net, or a cell at its strongest drive, keeps a few buffers,
+  # each at the middle of a group of loads taken in order along the
+  # net's longer side
   set places {}
   foreach load $loads {
     lassign [[sta::sta_to_db_inst [get_cells -of_objects $load]] getLocation] x y
