@@ -20,7 +20,9 @@ sign-off verdicts are in its record. Runs 14 to 16 are release 2.0 and
 give timing at 833 ps, the 1.2 GHz grade: run 14 after the placement
 repair, run 15 after the global route's repair, run 16 from the flow's
 final report, with the router's markers as DRC; its sign-off by grade is
-in its record. Their area is the placed database's.
+in its record. Their area is the placed database's. Runs 17 and 18 give
+the flow's final report and the sign-off's cell area; run 18 reran only
+the ECO and final stages on run 17's routed database.
 
 ===  ==============================  ========  =========  ======  ========  ======  ==========  ==========================================
 Run  Stage reached                   WNS (ps)  TNS (ps)   Hold    Overflow  DRC     Area (um2)  Outcome
@@ -42,6 +44,7 @@ Run  Stage reached                   WNS (ps)  TNS (ps)   Hold    Overflow  DRC 
 15   2.0, global route, 833 ps       -40.7     -2,786.9   --      0         --      not kept    16x4 products; multiplier takes a stage
 16   2.0, routed, GDS, both grades   -67.85    -864.5     +2.72   0         0       14,660      1.2 GHz misses; pins moved
 17   2.0 handshake, routed, GDS      -80.15    -2,112.0   +2.98   0         0       15,943      prach +27.8 ps at 941; rtl, slew open
+18   2.0, run 17 with a new ECO      -80.15    -2,112.0   +2.98   --        0       15,943      prach open on rtl alone; slew met
 ===  ==============================  ========  =========  ======  ========  ======  ==========  ==========================================
 
 The area of run 1 is before scan, that of run 2 after the scan swap, and

@@ -54,8 +54,9 @@ Release 2.0 is not signed off yet. What stands, with the run that gave it:
 | Placed timing at 833 ps | within 42 ps | +0.07 ps (run 15), -31.7 ps (run 16), -64.9 ps (run 17) |
 | `clk` flip-flops (review case G2) | at most 16,450 on 47 chains | 15,125 of 15,230 (run 17), 48 chains |
 | Timing at global route, 833 ps | met | -100.8 ps (run 17); -63.9 ps (run 16) |
-| Routed, ECO, 833 ps | met | -80.4 ps after the ECO, 0 router violations (run 17) |
-| Layout, both sign-offs, project checks at both grades | SIGNOFF PASS | run 17, `prach`: SIGNOFF FAIL, 25 passed, routing, lvs, drc and crossings pass; rtl (register matching, not diagnosed) and electrical (43 pins up to 0.340 ns slew) open in signoff/pending; setup +27.8 ps, hold +3.2 ps, power 190.6 mW (estimate); project checks shape, floorplan, cells, clocks, scan, reset and idle power pass. `prach_1200` sign-off of run 17 not finished; the flow gives -80.15 ps at 833 ps |
+| Routed, ECO, 833 ps | met | -80.15 ps after the ECO, 0 router violations (runs 17 and 18) |
+| Slew after the ECO | 320 ps at every corner | the ECO stage's own extraction: 0 pins within 5% of the limit (run 18); it fails on run 17's ECO database (49 pins) |
+| Layout, both sign-offs, project checks at both grades | SIGNOFF PASS | run 18, `prach`: SIGNOFF OPEN, 27 passed, rtl open (register matching, below); setup +27.8 ps, hold +3.2 ps, power 190.6 mW (estimate); all nine project checks pass. `prach_1200`: SIGNOFF OPEN, setup -80.15 ps over 70 of 32,249 endpoints at SS, and rtl; every other check passes |
 | Drop-in: pins and outline of 1.1 | equal | outline, pin order and obstructions equal; 285 pins moved along their edges (run 16, `make compare-lef`; not run on run 17) |
 
 The 1.2 GHz grade misses at global route in all three layouts so far, in
@@ -63,6 +64,10 @@ the twiddle multipliers' added stage and the tail's clock skew
 (runs/r15_layout_833.rst, runs/r16_layout_833.rst,
 runs/r17_handshake_layout.rst). The same paths hold about 108 ps more at
 941 ps.
+
+Run 18 (runs/r18_slew_eco.rst) is run 17's routed database with the ECO
+and final stages of commit 3c5954c, whose flow and sign-off configuration
+it used.
 
 ## Release 1.0: targets and results
 
@@ -211,10 +216,20 @@ whole layout flat.
 
 ## Open items
 
-Release 2.0 is open: neither grade is signed off on run 17. `prach` fails
-on the rtl check's register matching and on 43 pins over the slew limit,
-the 1.2 GHz grade misses setup by about 80 ps, the pins must be fixed at
-their 1.1 positions, and the misses stand in signoff/pending.
+Release 2.0 is open: neither grade is signed off on run 18. `prach`
+passes every check but rtl, and the 1.2 GHz grade misses setup by about
+80 ps as well. The pins must be fixed at their 1.1 positions. The misses
+stand in signoff/pending.
+
+The rtl check leaves 1,345 RTL registers and 1,026 netlist flip-flops
+without a partner, and 1,412 registers' next states and 168 macro inputs
+unproved, while all 101 outputs are proved equal to the RTL and gatesim,
+equiv and the bench pass. Synthesis merges registers that load the same
+value and have no reset (short_ingest.push_buffer into wr_buffer), and
+maps arrays written by index back from memories in another shape (the
+delay lines' taps). The check cannot pair such registers, and those they
+feed then differ (runs/r18_slew_eco.rst, section Register matching).
+
 What is left as a limitation:
 
 - The macro Liberty views are typical only, derated by 10% at each corner,
