@@ -150,10 +150,31 @@ flip-flops kept, RTL as it is       15,787      0 of 15,627       none          
 
 The RTL edits (packed tap arrays, one register where the RTL held two
 copies) left merges across module instances. The third trial adds a step
-to the flow's canonical read (flow/synth_keep.tcl): memories are mapped to
-flip-flops word by word ahead of the flow's memory passes, with no
-widening or read-register merging, and every flip-flop is split into bits
-and marked keep. The rtl check then passes with every point proved. It
-costs 557 flip-flops (3.7%), 1,592 cells (1.5%) and about 1% of cell area
-at synthesis, and keeps 131 flip-flops that nothing reads (low product
-bits). No stage after synthesis ran with it.
+to the flow's canonical read, as a SYNTH_CANONICALIZE_TCL hook, in which
+memories are mapped to flip-flops word by word ahead of the flow's memory
+passes, with no widening or read-register merging, and every flip-flop is
+split into bits and marked keep::
+
+    yosys proc
+    yosys memory -nomap -nowiden -nordff
+    yosys memory_map
+    yosys opt_clean
+    yosys simplemap t:\$*ff* t:\$dlatch* t:\$sr
+    yosys opt_clean
+    yosys setattr -set keep 1 t:\$_*FF* t:\$_DLATCH* t:\$_SR*
+
+The rtl check then passes with every point proved. The step costs 557
+flip-flops (3.7%), 1,592 cells (1.5%) and about 1% of cell area at
+synthesis, and keeps 131 flip-flops that nothing reads (low product
+bits). The project's continuous-integration run on a copy with the step
+then placed the design at 833 ps, and failed:
+
+- The placement repair ended at -93.6 ps over 59 endpoints, at
+  tail.twiddle_1.multiplier.y[9], against -64.4 ps over 41 in run 17,
+  in the same outline, at 52.9% of the free area.
+- check-copies failed with 8 of 8 copies incomplete. The multipliers'
+  x_held_real and x_held_imaginary copies, which carry keep in the RTL,
+  no longer appear under their names in the synthesized netlist.
+
+The step is therefore not in the flow. Keeping the copies' names and
+winning back the placed timing are open, and so is the rtl check.

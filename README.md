@@ -229,6 +229,9 @@ value and have no reset (short_ingest.push_buffer into wr_buffer), and
 maps arrays written by index back from memories in another shape (the
 delay lines' taps). The check cannot pair such registers, and those they
 feed then differ (runs/r18_slew_eco.rst, section Register matching).
+A synthesis step that keeps one flip-flop for each RTL register made the
+check pass on a trial synthesis, but placed 29 ps worse at 833 ps and
+lost the names of the multipliers' kept copies, so it is not in the flow.
 
 What is left as a limitation:
 
