@@ -57,7 +57,7 @@ Release 2.0 is not signed off yet. What stands, with the run that gave it:
 | Routed, ECO, 833 ps | met | -80.15 ps after the ECO, 0 router violations (runs 17 and 18) |
 | Slew after the ECO | 320 ps at every corner | the ECO stage's own extraction: 0 pins within 5% of the limit (run 18); it fails on run 17's ECO database (49 pins) |
 | Layout, both sign-offs, project checks at both grades | SIGNOFF PASS | run 18, `prach`: SIGNOFF OPEN, 27 passed, rtl open (register matching, below); setup +27.8 ps, hold +3.2 ps, power 190.6 mW (estimate); all nine project checks pass. `prach_1200`: SIGNOFF OPEN, setup -80.15 ps over 70 of 32,249 endpoints at SS, and rtl; every other check passes |
-| Drop-in: pins and outline of 1.1 | equal | outline, pin order and obstructions equal; 285 pins moved along their edges (run 16, `make compare-lef`; not run on run 17) |
+| Drop-in: pins and outline of 1.1 | equal | outline, pin order and obstructions equal; 285 pins moved along their edges (run 16, `make compare-lef`; not run on runs 17 and 18) |
 
 The 1.2 GHz grade misses at global route in all three layouts so far, in
 the twiddle multipliers' added stage and the tail's clock skew
