@@ -50,7 +50,7 @@ Release 2.0 is not signed off yet. What stands, with the run that gave it:
 | Macro wrappers' read-after-write check | no assertion from power-up state | all-ones start reading each wrapper's last address passes, and fails on the RTL before commit 314a778 |
 | Short-occasion latency | at most 1,500 cycles | 1,346 cycles in the bench at both grades; derivation 1,402 (Specification, section 3.5) |
 | IFFT busy | at least 95% | 99.19% at 0.941 ns, 99.2% at 0.833 ns |
-| Duplicated registers (review case G3) | every copy in the netlist | `make check-copies` PASS, 8 of 8 copies (runs 15 to 17) |
+| Duplicated registers (review case G3) | every copy in the netlist | `make check-copies` PASS, 8 of 8 copies (runs 15 to 18) |
 | Placed timing at 833 ps | within 42 ps | +0.07 ps (run 15), -31.7 ps (run 16), -64.9 ps (run 17) |
 | `clk` flip-flops (review case G2) | at most 16,450 on 47 chains | 15,125 of 15,230 (run 17), 48 chains |
 | Timing at global route, 833 ps | met | -100.8 ps (run 17); -63.9 ps (run 16) |
